@@ -1,0 +1,175 @@
+===========================
+Guillemot-TPF design review
+===========================
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and
+read only the requirements and the plan. They worked cases through the plan by hand and
+recomputed its budgets. Each finding below was fixed in the plan before any RTL was written,
+except DR-11, which needs no change, and the part of DR-12 that was rejected. The fixes are
+part of the Guillemot-TPF specification.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A registered ``dmd_req_ready`` cannot free the demand tags in time for the tag write of
+       an allocation. If the write loses to a demand read, the way keeps the tag of the evicted
+       block A, and after the new fill a lookup of A returns the new data. An F1 read and an F3
+       write collide alike on the prefetch copy.
+     - serious
+     - Demand-copy tag writes wait in a 2-entry buffer, whose registered count drives
+       ``dmd_req_ready`` low to free a D1 slot for each write. A fill does not drain before
+       the tag write of its line. F1 holds while F3 writes the prefetch copy.
+     - Murphi pipeline model, dr_cases (lookups of one set every cycle while an allocation
+       evicts a VALID way of that set)
+   * - DR-2
+     - With the recent-issue CAM loaded at F3, a stream that moves one block every two quads
+       offers each block about four times to the tag lookup. Only about one block in five
+       cycles allocates, and prefetching falls behind the stream.
+     - serious
+     - Candidates enter the CAM at F0 and leave it when F3 drops them. The allocation rate is
+       stated as one block every two cycles, and the workload prints allocations and L2
+       requests per cycle.
+     - workload, dr_cases (one stream, tag lookups per allocated block)
+   * - DR-3
+     - A slot waits in the ``l2_req_`` output register with ready low. A demand miss cancels
+       it, the slot is reused for another block, L2 still takes the old request, and its fill
+       lands in the row of the new block.
+     - serious
+     - A slot turns SENT when it loads the output register, and SENT slots are not cancelled.
+     - Murphi message model, dr_cases (ready held low while a demand miss and a redirect hit
+       the waiting slot)
+   * - DR-4
+     - ``core_rst_n`` alone while L2 holds unused credits and accepted requests. The block grants
+       its credits again, L2 holds more credits than buffer entries, fills are lost, and a stale
+       fill on a reused slot stages wrong data.
+     - serious
+     - ``core_rst_n`` resets both sides of the L2 ports. L2 drops its outstanding requests and
+       resets its credits, and the block ignores fills while in reset.
+     - reset_core (mid-traffic, fills and credits outstanding), Murphi message model (reset at
+       any step)
+   * - DR-5
+     - A reset asserted shortly before an edge. The synchronously reset port flops still show
+       ready or valid at that edge, so a transfer is taken by logic in reset and not
+       answered.
+     - serious
+     - Each ready and valid output is ANDed with the reset port of its domain.
+     - reset_core, reset_apb, reset_both (each reset just before an edge with valid high at
+       every port)
+   * - DR-6
+     - ``apb_presetn`` alone during a write clears the address and data while the core already
+       sees the request, so a wrong register is written. ``core_rst_n`` alone during a read
+       clears the read data while the bridge still sees the acknowledge.
+     - serious
+     - The payload registers of the bridge have no reset and load only when the request or the
+       acknowledge rises.
+     - reset_core, reset_apb (each reset in each ``apb_pclk`` cycle of a read and of a write)
+   * - DR-7
+     - Clock gates add 40 to 50 ps at the slow corner and the tree builder balances gated and
+       free branches only coarsely. Skew reaches 70 to 90 ps, and padding on top of the earlier
+       120 + 200 ps budget gives 365 ps of insertion.
+     - serious
+     - One gate level only, inside a 220 ps tree below a 100 ps trunk (320 ps against 350).
+       Ungated leaf nets are padded to the gated arrival, and port registers stay within 55 ps
+       of the mean arrival.
+     - clock latency and skew script, at every corner
+   * - DR-8
+     - The credit loop is at least 5 cycles, so 4 credits cap fills at 0.8 a cycle.
+     - minor
+     - 6 credits and 6 fill buffer entries, with the loop counted in the specification.
+     - dr_cases (fill burst with the banks free, no credit stall)
+   * - DR-9
+     - After a redirect, the older candidates of the stream between Q4 and F3 (about 10 cycles)
+       still allocate along the old trend.
+     - minor
+     - A 1-bit epoch per stream flips on a redirect. Candidates carry it, and F3 drops those
+       with an old epoch.
+     - dr_cases (redirect with old candidates in each stage, no request along the old trend
+       after it)
+   * - DR-10
+     - The stream register file powers up unknown, so the first match and ``l2_req_valid`` are
+       unknown in a four-state simulation after reset.
+     - minor
+     - 128 valid flops, cleared by reset, qualify each read.
+     - four-state reset simulation
+   * - DR-11
+     - ``scan_out`` is tied low in the RTL and driven by the chains after stitching, so
+       equivalence with the frozen RTL fails on those bits.
+     - minor
+     - No change. The scan ports are listed as inserted and taken off the reference, and
+       equivalence runs with ``scan_en`` and ``scan_mode`` at 0.
+     - CI equivalence run after stitching
+   * - DR-12
+     - Clearing the line state of up to 32 cancelled slots in one cycle costs about 5,000 cells
+       that no unit carried, and reset gates on data flops and hold buffers on the SRAM inputs
+       were not counted. The 100,000-cell limit was also read as too high.
+     - serious, partly rejected
+     - PENDING comes from the set and way in the queue, so a cancel touches no line state.
+       Data registers have no reset, and repair is counted at 4,000 to 7,000 cells. The
+       100,000 ceiling stands at twice the estimate, because synthesis settings alone move the
+       count by half. ``LANES`` stays the sizing parameter.
+     - first synthesis record (cells by unit)
+   * - DR-13
+     - The trunk was aimed east of the centre while most flops lie in the west third. A
+       corner-to-corner path through an east tap spends 20 ps of the insertion margin.
+     - minor
+     - The trunk ends at the sink centroid, computed after the first global placement.
+     - clock latency and skew script
+
+Second review
+=============
+
+A second reading of the plan found four more cases. Each held for the plan and is settled in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two blocks of one set follow each other through F2 and F3 while the set has one INVALID
+       way. The second samples the line state before the first allocation shows, takes the
+       same way, and both live slots own one row. A lookup of the second block then returns the
+       data of the first.
+     - serious
+     - F2 treats the set and way that F3 allocates in the same cycle, and the allocation of the
+       previous edge until the queue shows it, as PENDING.
+     - Murphi pipeline model, dr_cases (two blocks of one set back to back, one INVALID way)
+   * - 2
+     - Software rewrites a texture and invalidates the texture cache, but a VALID line in the
+       staging buffer still matches and returns the old texels. A request already sent can
+       also bring in old data.
+     - serious
+     - ``CTRL.INV`` clears the line valid flops, cancels waiting requests and marks sent ones
+       for discard. ``STATUS.INV_BUSY`` shows when the last discarded fill has come back.
+     - invalidate
+   * - 3
+     - The L2 side leaves reset after the block. The six initial credit pulses arrive while the
+       credit counter of L2 is held at zero and are lost, all slots end up SENT with no fill,
+       and prefetching stops until the next reset.
+     - serious
+     - The credit counter of L2 resets to 6, and the block pulses ``l2_fill_credit`` only when
+       an entry drains. Either release order is then safe.
+     - reset_core (L2 side released later than the block, and earlier)
+   * - 4
+     - With one set of two ways and two block addresses, the protocol model cannot evict a
+       VALID line or drop a candidate for all ways PENDING, so a fault in replacement
+       passes it.
+     - minor
+     - The models use three block addresses with the two ways and are checked to reach both
+       cases.
+     - Murphi pipeline model, Murphi message model

@@ -1,0 +1,998 @@
+===========================
+Guillemot-TPF specification
+===========================
+
+Guillemot-TPF is the texture-block prefetcher of one texture processor. It reads the quad
+stream from the texture address unit, predicts which tiled 64-byte blocks the next quads will
+touch along the major axis of their footprint, fetches those blocks from L2 into a 16 KB
+staging buffer, and answers the demand lookups of the texture cache from that buffer. The GPU
+has 48 texture processors, so the block is one repeated tile.
+
+We build it as one flat hardened block (``tpf``) on ASAP7 at 900 MHz, with about 50,000
+standard cells and 13 SRAM macros. A partition inside it would add abstracts and budgets
+without shortening any run, because the whole block lays out in minutes.
+
+The targets come from the Guillemot-TPF requirements (sections Function, Clocks, interfaces,
+floorplan, and Targets). Everything seen at the ports and registers, including the field
+layouts and the outcome of colliding requests, is specified in the Guillemot-TPF interface.
+This document covers the design behind it.
+
+Data flow
+=========
+
+One quad enters per cycle and moves through these steps:
+
+- The quad intake registers the quad, decodes its fields and derives the footprint, the
+  anisotropy ratio, the major axis and the block coordinates at the LOD of the quad.
+- The stream predictor looks up the stream of the quad in a 128-entry table, updates its
+  trend and 4-bit confidence, and emits up to ``LANES`` candidate blocks ahead of the quad.
+- One tiled address generator per lane turns the block coordinates into a 32-bit block
+  address (byte address bits 37:6).
+- The duplicate filter drops blocks that were issued recently, are already staged or are in
+  flight, then allocates a line for each survivor and enters it into the issue queue.
+- The issue queue sends the requests to L2 in allocation order. The fill path takes the
+  returning 64-byte blocks into a fill buffer and writes them into the data banks.
+- The demand path looks up each demand request in the tags and returns a hit with its data,
+  or a miss, five cycles after accepting it.
+
+The bank array does one 64-byte access per cycle, a fill write or a hit read, which is
+64 B x 900 MHz = 57.6 GB/s. The workload run must show at least 95% of that, 60.8 bytes per
+cycle, over a window in which demand hits and fills keep the banks busy.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Parameter
+     - Value
+     - Use
+   * - ``LANES``
+     - 2 (1 to 3)
+     - Prediction lanes. It moves the cell count most and is set after the first synthesis.
+   * - ``SCAN_CHAINS``
+     - 32
+     - Width of ``scan_in`` and ``scan_out``. Chain 0 is the ``apb_pclk`` domain, chains 1 to
+       31 are the ``core_clk`` domain.
+
+Units
+=====
+
+All units run on ``core_clk`` except the APB bridge. Each unit is one module in one file.
+SRAMs, clock gates and synchronizers sit behind wrappers (``tpf_sram_256x128``,
+``tpf_sram_64x28``, ``tpf_rf_128x64``, ``tpf_clock_gate``, ``tpf_sync``, ``tpf_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 18 43 10 12
+
+   * - Unit
+     - Module
+     - Function
+     - Stages
+     - Cells (estimate)
+   * - Quad intake
+     - ``tpf_quad_intake``
+     - Quad port register, field decode, derivative squares, axis lengths in the log2
+       domain, anisotropy ratio, major axis and step, block coordinates
+     - Q0 to Q2
+     - 6,000
+   * - Stream predictor
+     - ``tpf_stream_pred``
+     - Stream table in the 128x64 register file, valid and epoch flops, match, trend and
+       confidence update with forwarding, issue distance, candidates
+     - Q1 to Q4
+     - 3,000 + 1,000 a lane
+   * - Tiled address generator
+     - ``tpf_addr_gen`` (one a lane)
+     - Descriptor lookup, bounds check, mip offset, tile index, Morton order, block address
+     - A0 to A2
+     - 3,000 a lane
+   * - Duplicate filter
+     - ``tpf_dup_filter``
+     - Recent-issue CAM (16 entries), candidate FIFO (4 entries), prefetch-copy tag lookup,
+       victim choice, allocation, demand-copy tag write buffer (2 entries)
+     - F0 to F3
+     - 4,000 + 700 a lane
+   * - Staging tags
+     - ``tpf_stage_tags``
+     - Eight 64x28 tag macros (demand copy and prefetch copy, one macro a way), 256 line
+       valid flops
+     -
+     - 2,500
+   * - Staging banks
+     - ``tpf_stage_banks``
+     - Four 256x128 data banks used as one 256 x 512-bit array, one access a cycle, the
+       bank read registers
+     -
+     - 2,500
+   * - Issue and cancel queue
+     - ``tpf_issue_queue``
+     - 32 slots, issue in allocation order, cancel CAM (32 x 32-bit block address and
+       32 x 7-bit stream), pending-way compare (32 x 6-bit set), fill slot lookup
+     - I0 to I1
+     - 8,000
+   * - Fill path
+     - ``tpf_fill``
+     - Fill port register, 6-entry fill buffer, bank write request, credit return
+     -
+     - 6,000
+   * - Demand path
+     - ``tpf_demand``
+     - Demand port register, demand-copy tag read and compare, bank read, response register
+     - D0 to D5
+     - 4,000
+   * - Registers
+     - ``tpf_regs``
+     - Control, status, 16 texture descriptors, event counters
+     -
+     - 4,000
+   * - APB bridge
+     - ``tpf_apb_bridge``
+     - APB slave on ``apb_pclk``, four-phase handshake into the registers
+     -
+     - 1,000
+
+At ``LANES`` = 2 the estimates add up to about 50,400 cells before hold and timing repair.
+Repair of about 1,000 SRAM inputs and full scan adds 4,000 to 7,000 cells. Each lane adds about
+4,700, so ``LANES`` = 1 comes to about 45,700 before repair. The first synthesis counts the
+cells by unit, and ``LANES`` is then set within 1 to 3 to come nearest 50,000 placed cells. No
+logic is added to reach a size.
+
+Data registers (fill buffer, bank read and hit data, stream and queue payloads, the request
+word) carry no reset. Control state has a synchronous reset.
+
+Quad and prediction path
+========================
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - Q0
+     - The quad is registered at the west edge. ``quad_ready`` is high whenever the core is
+       out of reset, because the predictor does not stall the quad stream.
+   * - Q1
+     - Field decode, stream index and stream tag, block coordinates, and the read address
+       registered into the register file. The footprint arithmetic continues in parallel.
+   * - Q2
+     - The stored entry (or a forwarded one) is compared with the quad, and the match result
+       is registered.
+   * - Q3
+     - Confidence, trend and last block are updated from the registered match in one cycle,
+       and the entry is written back. A redirect flips the epoch of the stream and cancels
+       its waiting slots at the edge that ends Q3.
+   * - Q4
+     - The updated confidence sets the issue distance, and up to ``LANES`` candidates are
+       registered at the edge that ends Q4.
+
+Footprint and major axis
+------------------------
+
+The derivatives are signed 10.8 fixed-point values. We compute the squared axis lengths at
+full precision::
+
+   Lx2 = DUDX^2 + DVDX^2
+   Ly2 = DUDY^2 + DVDY^2
+
+- The major axis is X when ``Lx2 >= Ly2``, else Y.
+- With ``msb(x)`` the index of the highest set bit (``msb(0) = 0``), the log2 anisotropy is
+  ``aniso = (msb(major2) - msb(minor2)) >> 1``, clamped to 0 to 15.
+- The major vector ``(mu, mv)`` is ``(DUDX, DVDX)`` for X and ``(DUDY, DVDY)`` for Y.
+- ``step_x = sign(mu)`` when ``2|mu| >= |mv|``, else 0. ``step_y = sign(mv)`` when
+  ``2|mv| >= |mu|``, else 0. The step is (0, 0) when ``aniso = 0``.
+
+Texels are 4 bytes, so a 64-byte block holds 4x4 texels. With ``lod = LOD[7:4]`` the block
+coordinates of the quad are ``bx = (U[27:8] >> lod) >> 2`` and ``by = (V[27:8] >> lod) >> 2``
+(18 bits each).
+
+Stream table
+------------
+
+The stream key is ``QID[19:8]``. The stream index and stream tag are::
+
+   sidx = STREAM_KEY[6:0] ^ {DESC[3:0], STREAM_KEY[7], 2'b00}
+   tag  = STREAM_KEY[11:8]
+
+Each of the 128 entries is one 64-bit word of the register file, least significant bit first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 17:0
+     - ``last_bx``
+     - Block x of the last quad of the stream
+   * - 35:18
+     - ``last_by``
+     - Block y of the last quad
+   * - 39:36
+     - ``trend_dx``
+     - Signed block step per quad in x (-8 to 7)
+   * - 43:40
+     - ``trend_dy``
+     - Signed block step per quad in y (-8 to 7)
+   * - 47:44
+     - ``conf``
+     - Confidence, 0 to 15
+   * - 51:48
+     - ``desc``
+     - Descriptor index
+   * - 55:52
+     - ``lod``
+     - Level of detail
+   * - 59:56
+     - ``tag``
+     - Stream tag
+   * - 61:60
+     - ``step_x``
+     - Signed footprint step in x (-1, 0, 1)
+   * - 63:62
+     - ``step_y``
+     - Signed footprint step in y (-1, 0, 1)
+
+The register file powers up unknown. A valid flop for each entry, cleared by reset, qualifies
+each read, so an unwritten entry cannot reach the compare. A 1-bit epoch for each stream, also
+cleared by reset, marks the candidates of the current trend.
+
+Match and update
+----------------
+
+Q2 declares a match when the entry is valid, its tag, descriptor and LOD equal those of the
+quad, and the block of the quad lies within one block of the predicted one in both axes::
+
+   |bx - (last_bx + trend_dx)| <= 1  and  |by - (last_by + trend_dy)| <= 1
+
+The sums are signed and taken in 20 bits, so they do not wrap. After a miss the trend is zero,
+so a stream that moves two or more blocks per quad does not match again and builds no
+confidence. At 4x4 texels a block, ordinary streams move less than one block per quad.
+
+Q3 updates the entry in one cycle from the registered match:
+
+- On a match, ``conf`` becomes ``min(conf + 1, 15)``, the trend becomes the difference
+  between the new and the last block clamped to -8 to 7 in each axis, ``last`` becomes the
+  new block and the step becomes the step of the quad.
+- Without a match, or for an invalid entry, the entry is rewritten with ``last`` at the new
+  block, zero trend and zero confidence, and the descriptor, LOD, tag and step of the quad.
+  The valid flop is set.
+- If the entry was valid and its old confidence was 4 or more, a miss is a redirect. The
+  epoch of the stream flips, and the queue cancels the WAIT slots of the stream at the same
+  edge as the write.
+
+The register file returns old data for a read in the cycle of a write to the same word. Q2
+therefore takes its entry from Q3 when Q3 holds the same stream, else from the entry written on
+the previous edge when that was the same stream, else from the register file. With this
+forwarding, back-to-back quads of one stream see each confidence step. The stored step is
+written but not read back, because Q4 takes the step of the quad itself.
+
+Candidates
+----------
+
+Q4 turns the updated confidence into an issue distance ``d``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``conf``
+     - ``d`` (quads ahead)
+   * - 0 to 3
+     - no candidates
+   * - 4 to 7
+     - 2
+   * - 8 to 11
+     - 4
+   * - 12 to 15
+     - 8
+
+The base block is ``block + d * trend`` in each axis, and lane ``k`` (0 to ``LANES`` - 1)
+predicts ``base + k * step``. Lanes 1 and up are not emitted when the step is (0, 0). A
+candidate carries signed 20-bit block coordinates, LOD, descriptor, stream index and the epoch
+of the stream after the Q3 update. With ``PF_EN`` clear, Q4 emits nothing, but the table still
+learns and redirects.
+
+Tiled address generator
+=======================
+
+Each lane has its own generator with stages A0 to A2, registered at the end of A2. The
+descriptor of the candidate gives ``BASE`` (block address of level 0), ``W_LOG2``, ``H_LOG2``,
+``MAX_LOD`` and ``VALID``. Level 0 is ``2^W_LOG2`` x ``2^H_LOG2`` tiles of 8x8 blocks
+(4 KB a tile).
+
+For level ``l``, with ``wl = max(W_LOG2 - l, 0)`` and ``hl = max(H_LOG2 - l, 0)``:
+
+- The candidate is in bounds when ``0 <= bx < (8 << wl)``, ``0 <= by < (8 << hl)``,
+  ``l <= MAX_LOD`` and the descriptor is valid. Other candidates are dropped here and are
+  not counted as candidates.
+- The mip offset in tiles is ``off(l)``, the sum over ``k < l`` of
+  ``2^(max(W_LOG2 - k, 0) + max(H_LOG2 - k, 0))``.
+- The tile index is ``((by >> 3) << wl) + (bx >> 3)``.
+- The block inside the tile is in Morton order,
+  ``morton = {by[2], bx[2], by[1], bx[1], by[0], bx[0]}``.
+- The block address is ``BASE + ((off(l) + tile) << 6) + morton`` modulo 2^32. The 38-bit
+  byte address is the block address followed by six zero bits.
+
+A descriptor written over APB is used from the core edge of the write on.
+
+Duplicate filter and allocation
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - F0
+     - Each lane is compared with the 16 recent issues and with the lanes ahead of it.
+       Survivors enter the candidate FIFO and the recent-issue CAM at once.
+   * - F1
+     - The head of the FIFO reads the four prefetch-copy tag macros at its set. F1 also
+       compares its block with the one in F2 and drops an equal one. A block equal to the one
+       in F3 finds the new tag in its lookup, because F1 holds while F3 writes.
+   * - F2
+     - Tag and line-state compare. A block that is VALID or PENDING is dropped. The victim
+       is chosen.
+   * - F3
+     - Allocation. A candidate with an old epoch is dropped, as is one that finds the queue
+       full, the demand-copy write buffer full or all four ways PENDING.
+
+Entering the CAM at F0, not at allocation, keeps a stream that advances one block every two
+quads from offering the same block four times to the one tag lookup per cycle. The CAM holds the
+16 most recent entries and replaces the oldest. A block that F3 drops leaves the CAM. A
+survivor that finds the FIFO full is dropped and does not enter it.
+
+Allocation
+----------
+
+At F3 the allocation:
+
+- clears the valid flop of the victim,
+- writes the tag word into the chosen way of the prefetch copy,
+- takes a free queue slot with the block address, set, way, stream index and descriptor,
+- puts the demand-copy tag write into the 2-entry write buffer.
+
+F1 holds for the cycle in which F3 writes the prefetch copy, so the sustained allocation rate
+is one block every two cycles. The requirements let tag conflicts stall, and the workload run
+prints allocations and L2 issues per cycle.
+
+The victim is the lowest-numbered INVALID way of the set. Without one, it is the first VALID
+way at or after the round-robin pointer of the set, which then moves to the way after the
+victim. The pointers (2 bits for each of the 64 sets) reset to 0. A PENDING way is not
+taken. F2 treats the set and way that F3 allocates in the same cycle, and those of the
+allocation on the previous edge until the pending compare of the queue shows them, as PENDING.
+Two candidates of one set that follow each other therefore take different ways. The F1 compare
+only catches equal blocks, so it does not cover this case.
+
+Staging buffer
+==============
+
+The staging buffer holds 256 lines of 64 bytes in 64 sets of four ways. A block address splits
+into the set (bits 5:0) and the tag (bits 31:6, 26 bits).
+
+Line states
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - State
+     - Condition
+     - Left by
+   * - INVALID
+     - Valid flop clear and no live slot holds the set and way
+     - Allocation (to PENDING)
+   * - PENDING
+     - A live slot (WAIT or SENT) holds the set and way
+     - Fill drain (to VALID), cancel or discarded fill (to INVALID)
+   * - VALID
+     - Valid flop set
+     - Allocation as victim (to PENDING), invalidate (to INVALID)
+
+The queue finds PENDING ways by comparing a set against its 32 slots. A cancel therefore only
+frees its slot, and neither a fill nor a cancel costs a tag port cycle.
+
+Tags
+----
+
+The tag macros hold only tags. The 28-bit tag word carries two parity bits::
+
+   word = {^tag[25:13], ^tag[12:0], tag[25:0]}
+
+A lookup hits when all 28 stored bits equal the word computed from the request and the valid
+flop of the line is set. A parity mismatch is a miss. The demand copy and the prefetch copy
+each have one macro per way, read all four at once, and write one way at a time.
+
+Banks
+-----
+
+A line lives at row ``set * 4 + way`` of all four banks. Bank ``b`` holds bits
+``128b + 127`` to ``128b`` of the line (bytes ``16b`` to ``16b + 15``). Each cycle the banks do
+one access, a fill write of all four banks or a hit read of all four. The demand read has
+priority.
+
+Issue and cancel queue
+======================
+
+The queue has 32 slots. At one allocation every two cycles they cover an L2 round trip of
+64 cycles (71 ns), and at one issue a cycle they cover 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Slot state
+     - Meaning
+     - Left by
+   * - FREE
+     - Not in use
+     - Allocation (to WAIT)
+   * - WAIT
+     - Allocated, request not yet in the output register
+     - Load into the output register (to SENT), cancel (to FREE)
+   * - SENT
+     - Request in the output register or taken by L2
+     - Fill drain (to FREE)
+
+Each live slot also carries two flags:
+
+- The demand-tag flag is set when the demand-copy tag write of the slot has happened. The
+  queue sets it only when the slot is live and still holds the block address of the write,
+  so a stale write for a cancelled and reused slot does not set the flag of the new block.
+- The discard flag is set on a SENT slot by an invalidate.
+
+Issue
+-----
+
+The queue issues WAIT slots in allocation order, one a cycle, over ``l2_req_valid`` and
+``l2_req_ready``. I0 selects the oldest WAIT slot, and I1 is the request output register, so a
+slot allocated at one edge can be offered to L2 from the next edge on. The request word carries
+the slot number, which comes back with the fill. A slot turns SENT on the edge that loads it into the output register, because valid may not be
+withdrawn before ready. The output register loads when it is empty or when L2 takes its
+request at the same edge.
+
+Cancels
+-------
+
+- A demand miss on block B cancels the WAIT slot that holds B, at the edge after D2.
+- A redirect of stream S cancels all WAIT slots of S, at the edge that ends Q3.
+- An invalidate cancels all WAIT slots.
+- An allocation at the edge of a miss on its block or of a redirect of its stream is
+  cancelled at once. Its victim line stays INVALID.
+- A slot that loads the output register at the edge of a cancel turns SENT and is not
+  cancelled.
+
+A cancelled slot is free at once and its line is INVALID. SENT slots are never cancelled,
+since L2 has no recall. A slot held in the output register is already SENT.
+
+Fill path
+=========
+
+The fill port is registered at the north edge. Each valid fill is written into one of the six
+fill buffer entries and drains in arrival order. The head entry drains into the banks when:
+
+- the banks are free in that cycle (no demand read in D3), and
+- its slot has the demand-tag flag set, or its slot is marked discard.
+
+At the drain edge the banks write row ``set * 4 + way``, the valid flop of the line is set, the
+slot frees and the credit flop pulses. A fill of a discard slot drains at once, without a bank write
+and without setting the valid flop, but it frees its slot and returns its credit. A line therefore
+cannot turn VALID before its demand-copy tag is written, and a stale demand-copy tag is
+harmless while the line is PENDING.
+
+Fills take the bank cycles that no demand hit takes. If the head entry has lost 8 bank cycles
+to demand reads, the demand path holds ``dmd_req_ready`` low for one cycle so that a bank cycle
+comes free three cycles later. The count wraps, so a head that keeps losing asks again.
+
+Credits
+-------
+
+The block holds one credit per fill buffer entry. We count the credit loop from the edge at
+which an entry drains until a new fill can drain from that entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Credit flop pulses ``l2_fill_credit``
+     - 1
+   * - L2 registers the credit and launches a fill
+     - 1 or more
+   * - Fill port register
+     - 1
+   * - Fill buffer write
+     - 1
+   * - Drain into the banks
+     - 1 or more
+   * - Loop
+     - 5 or more
+
+Fills can arrive one a cycle only with as many credits as cycles in the loop, so we need at
+least 5. We hold 6, which leaves one cycle for a slower L2 launch or a bank cycle lost to a
+demand read. Four credits would cap fills at 0.8 a cycle.
+
+L2 holds all six credits after reset without a grant from the block, and the block pulses
+``l2_fill_credit`` only when an entry drains. An initial grant would be lost if the L2 side
+left reset after the block, and six lost credits would stop prefetching until the next reset.
+
+Demand path
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - D0
+     - Request registered at the west edge when ``dmd_req_valid`` and ``dmd_req_ready`` are
+       high
+   * - D1
+     - Set registered into the four demand-copy tag macros
+   * - D2
+     - Tag compare with the valid flops, hit and way registered. A miss goes to the cancel CAM
+       of the queue.
+   * - D3
+     - Bank row and enable registered into the banks
+   * - D4
+     - Bank data registered beside each bank
+   * - D5
+     - Response registered at the east edge
+
+Each stage is one edge, so the response leaves the D5 register five edges after the edge that
+accepted the request, with one cycle of margin against the latency cap of six. Responses keep
+the order of the requests. Nothing stalls inside the pipeline, because the only conflicts are
+settled at the port:
+
+- ``dmd_req_ready`` is a registered output. It is loaded low from the registered count of the
+  demand-copy write buffer, which keeps one D1 slot free for each buffered tag write, so no tag
+  read meets a tag write.
+- The banks give the demand read priority over the fill write.
+
+A write buffer entry made at an F3 edge drives ``dmd_req_ready`` low from the next edge, so no
+request is accepted at the edge after that, and D1 is free for the write at the third edge. With
+one allocation every two cycles at most two entries wait at once, so two entries suffice.
+
+A line that D2 saw VALID cannot be rewritten before D3 reads it. Its new fill must first be
+allocated, sent, returned, written into the fill buffer and wait for its demand-copy tag write,
+which takes at least four cycles after the allocation.
+
+Invalidate
+==========
+
+Writing 1 to ``CTRL.INV`` invalidates the staging buffer on one core edge, so that blocks staged
+before a texture was rewritten are not returned. On that edge:
+
+- all line valid flops clear, taking priority over a fill that sets one at the same edge,
+- all WAIT slots are cancelled and all SENT slots are marked discard,
+- the recent-issue CAM is emptied, the candidate FIFO and F1 to F3 are flushed, and no
+  allocation takes place,
+- the demand-copy write buffer is emptied. Its entries all belong to slots that this edge
+  cancels or marks discard, and a discard slot drains without its tag write.
+
+Fills of discard slots, whether already in the fill buffer or arriving later, drain without a
+bank write. ``STATUS.INV_BUSY`` is high while any slot is marked discard. A discard slot stays
+live until its fill arrives, so its way stays PENDING and cannot be allocated.
+
+Registers and APB bridge
+========================
+
+The registers live in the core domain. ``tpf_apb_bridge`` runs on ``apb_pclk``. For an access
+it holds the address, write data and direction stable, raises a request level, and waits for the
+acknowledge level that ``tpf_regs`` returns through a synchronizer. The request falls after the
+acknowledge is seen, and the next access waits for the acknowledge to fall. A four-phase
+handshake has no toggle to misread after a reset of one side.
+
+The payload registers of the bridge (address, write data, direction, and the read data that
+it holds) carry no reset and load only when the request or the acknowledge rises. A reset on
+one side therefore cannot change a payload that the other side is still sampling. The bridge
+also sees the state of the core domain through a synchronizer. An access that finds the core
+in reset ends with an error and has no effect.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through ``tpf_reset_sync``
+(two flops with an asynchronous reset, the only such flops in the block). All other flops have
+a synchronous reset from the synchronized reset of its domain, or no reset. In shift mode the
+reset port bypasses the synchronizer through a mux selected by ``scan_mode``.
+
+Each ready and valid output (``quad_ready``, ``dmd_req_ready``, ``dmd_rsp_valid``,
+``l2_req_valid``, ``l2_fill_credit``, ``apb_pready``) is the port flop ANDed with the reset
+port of its domain. Because the port flops reset synchronously, this gate is what keeps a port
+from accepting or offering a transfer in the cycle in which a reset is asserted.
+
+``core_rst_n`` also resets the L2 side of the L2 ports, and L2 follows the rules of the
+Guillemot-TPF interface (section L2 ports).
+
+Minimum lengths
+---------------
+
+The minimum length of each reset is set by the slowest clock, pipeline or handshake it must
+clear:
+
+- All control flops of a domain reset at the first edge at which the synchronized reset is
+  low. The synchronizer asserts at once, so one edge of the clock of the domain suffices for
+  the pipelines of that domain, and the release adds two edges.
+- A ``core_rst_n`` during an APB access must reach the bridge, which then ends the access and
+  drops its request before the core leaves reset. The core state takes one core edge to clear
+  and up to three ``apb_pclk`` edges to pass the synchronizer of the bridge, and the bridge
+  drops the request at the next edge. That is four ``apb_pclk`` cycles (40 ns, 36 core cycles),
+  and the two release edges of the core synchronizer cover the one core edge.
+- An ``apb_presetn`` must clear the request level of the bridge (one ``apb_pclk`` edge) and
+  let the core see the request fall and drop its acknowledge (two core edges in the
+  synchronizer and one to answer, 3.3 ns) before the bridge leaves reset and samples the
+  acknowledge again. That needs two ``apb_pclk`` edges. We set four (40 ns), the same as for
+  ``core_rst_n``, which keeps one rule for both and a margin of two edges.
+
+Both clocks must run during a reset. The lengths hold when both resets are asserted together.
+
+Scan
+====
+
+The modes are functional (``func``, ``scan_mode`` = 0, ``scan_en`` = 0) and scan shift
+(``shift``, ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz).
+
+- All flops except the four reset-synchronizer flops have a synchronous reset or none, so they
+  can take a scan flop (SDFH, which has no asynchronous reset).
+- Chain 0 holds the ``apb_pclk`` domain and chains 1 to 31 the ``core_clk`` domain. A chain
+  stays within one clock domain, holds at most 600 flops and does not end on the first stage
+  of a synchronizer.
+- Chains are stitched by location after the first global placement. ``scan_out`` is tied low
+  in the RTL until then.
+- In shift mode the ports have 4 ns each way on the 10 ns test clock.
+
+With 31 chains of 600 flops the core domain has room for 18,600 flops, above what the design
+needs, and a chain of 600 shifts in 6 us.
+
+Clock gates
+===========
+
+Clock gates (``tpf_clock_gate``) sit at one level only, on the wide register groups:
+
+- fill port register and fill buffer,
+- hit output and bank read registers,
+- quad pipeline,
+- address lanes,
+- queue payloads,
+- event counters.
+
+Their test enable is ``scan_en``, so the gated registers shift in shift mode.
+
+Clock structure
+===============
+
+``core_clk`` enters on the south edge at the west end, from the spine of the texture
+processor. A pre-placed trunk of large clock buffers on M6 and M7, with double width and
+double spacing, carries it to the centroid of the sinks, which a script computes after the
+first global placement. Aiming at the centroid avoids spending insertion on a tap away from the
+west third, where most flops lie. The tree builder grows the rest below the trunk with a skew
+bound. The clock pins of the macros join the register tree after clock tree synthesis.
+
+Budget at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Delay
+   * - Trunk, corner to centroid
+     - 100 ps
+   * - Tree below the trunk, including one clock-gate level (40 to 50 ps)
+     - 220 ps
+   * - Insertion
+     - 320 ps
+   * - Cap
+     - 350 ps
+   * - Margin
+     - 30 ps
+
+The tree builder balances gated and free branches only coarsely, so after the tree the
+ungated leaf nets are padded to the gated arrival. Without the padding the 40 to 50 ps of the
+gate would take most of the 80 ps skew limit. Port registers are kept within 55 ps (5% of the
+period) of the mean arrival, from which the port budgets count. A script of our own measures
+insertion and skew over all sinks, macros included, at each corner.
+
+``apb_pclk`` enters on the south edge and clocks only the bridge, whose flops lie by the APB
+pins. It is asynchronous to ``core_clk``, and the two meet only through the synchronizers.
+
+Port budgets
+============
+
+Each port path starts or ends at a register placed by its pin. Budgets count from the mean
+clock arrival. With 33 ps of setup uncertainty, the inside of the block has left, for
+clock-to-output or pin-to-setup and the wire between pin and register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Outside
+     - Inside, 1111 - 33 - outside
+     - Path inside
+   * - ``quad_*``, ``dmd_req_*`` inputs
+     - 444 ps
+     - 634 ps
+     - pin to D0 and Q0 registers
+   * - ``quad_ready``, ``dmd_req_ready``
+     - 444 ps
+     - 634 ps
+     - flop and reset gate to pin
+   * - ``dmd_rsp_*``
+     - 500 ps
+     - 578 ps
+     - D5 register to pin
+   * - ``l2_req_*``, ``l2_fill_credit`` outputs
+     - 555 ps
+     - 523 ps
+     - output register and reset gate to pin
+   * - ``l2_req_ready``, ``l2_fill_*`` inputs
+     - 611 ps
+     - 467 ps
+     - pin to fill port register, or to the load enable of the request register
+   * - ``apb_*``
+     - 4 ns
+     - 5,967 ps
+     - pin to bridge register
+   * - all ports in shift mode
+     - 4 ns
+     - 5,967 ps
+     - pin to chain end
+
+``l2_req_ready`` is the tightest input. It must reach the load enable of the 49-bit request
+output register and the slot states of the queue (a slot that issues escapes a cancel) within
+467 ps, so nothing else may hang on it, event counts included.
+The port drivers are ``BUFx4_ASAP7_75t_R`` and the loads 5 fF.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 8 17 28
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Ports
+   * - Stream table, 128 x 64
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 1R1W, both clocks on ``core_clk``
+   * - Data banks, 256 x 128
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - single port
+   * - Tags, 64 x 28
+     - ``fakeram7_64x28``
+     - 8
+     - 14.63 x 6.0
+     - single port
+
+Thirteen macros cover 6,601 um2. The banks hold 4 x 256 x 128 bits, 16 KB, which is 256 lines
+of 64 bytes. The tags hold 64 sets by 26 tag bits and 2 parity bits, one macro per way and
+copy.
+
+All three have typical-only Liberty (0.7 V, 25 C, 218 ps clock to output), so figures that rest
+on them are estimates, and sign-off derates them by 10%. The kit has no usable simulation
+model for ``fakeram7_64x28`` or the register file. We write models behind the wrappers, with
+pins that match their Liberty.
+
+Their signal pins all lie on one edge, on horizontal M4, and they block M1 to M4, so routing
+on M5 to M7 passes over them. The pin edge of the banks and of the register file is the long
+one, so no macro is rotated by 90 degrees. The pin edge of the tag macros is their 6 um side.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.25 times as wide as tall, sized so that the cell area of the
+synthesized netlist plus the macro area is 52% of the core:
+
+- cell area 6,500 um2 (estimate, fixed by the first synthesis), macro area 6,601 um2,
+- core area (6,500 + 6,601) / 0.52 = 25,194 um2,
+- height sqrt(25,194 / 1.25) = 142 um, width 1.25 x 142 = 178 um.
+
+The first synthesis fixes the figures, and the outline is frozen at RTL freeze.
+
+Macro placement
+---------------
+
+The banks stand on the east side, flush with the south edge, as two back-to-back pairs. From
+west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 46
+
+   * - Item
+     - Width (um)
+     - Orientation
+     - Contents
+   * - Tag and table column
+     - 14.63
+     - R0, pins west
+     - Demand tags, prefetch tags, stream register file
+   * - Channel west of B0
+     - 18
+     -
+     - B0 read and write registers, bank write data from the north strip
+   * - B0
+     - 16.72
+     - R0, pins west
+     -
+   * - B1
+     - 16.72
+     - MY, pins east
+     -
+   * - Shared channel
+     - 20
+     -
+     - B1 and B2 read and write registers
+   * - B2
+     - 16.72
+     - R0, pins west
+     -
+   * - B3
+     - 16.72
+     - MY, pins east
+     -
+   * - East strip
+     - 20
+     -
+     - B3 registers and the 522 ``dmd_rsp_`` output registers, under the east pins
+
+Channels must be at least 15 um wide, because rows under 14 um beside a macro get no taps. The
+shared channel and the east strip get 20 um, since each holds the read registers of two banks or
+of one bank and the response port. The bank field is 4 x 16.72 + 20 + 20 = 107 um wide and
+84 um tall. With the 18 um channel and the column, the macros take the east 139 um of the core,
+which at the estimated outline leaves about 38 um for the west logic and a 58 um strip above
+the banks.
+
+The column west of B0 holds, from south to north:
+
+- the demand copy, four abutted 64x28 macros (24 um tall), 16 um above the south edge, level
+  with the lower half of the banks and toward the demand path,
+- the prefetch copy, four abutted macros, 18 um below the register file, toward the filter and
+  the queue,
+- the stream register file (8.36 x 33.6 um), flush with the north edge.
+
+All three face west, toward the quad intake, predictor, address lanes, filter and demand front
+end in the west region. The gaps between them are above 15 um, so their rows get taps.
+
+- The north strip above the banks holds the fill port register and the fill buffer (about
+  3,600 flops), under the ``l2_fill_`` pins on the east half of the north edge.
+- The issue queue sits at the north-west under the ``l2_req_`` pins.
+- The registers and the APB bridge lie along the south edge near their pins.
+
+The die adds a margin of four rows (1.08 um) around the core. Scripts place macros and pins by
+query from these rules, with coordinates derived from the outline.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``quad_``, ``dmd_req_``
+     - 204
+     - M4
+   * - East
+     - ``dmd_rsp_``
+     - 522
+     - M4
+   * - North
+     - ``l2_req_`` (west half), ``l2_fill_`` (east half)
+     - 50 + 519
+     - M5
+   * - South
+     - ``core_clk`` (4 um from the west end), ``core_rst_n``, ``apb_``, ``scan_``
+     - 151
+     - M5
+
+The densest stretch is ``l2_fill_`` with 519 pins on about 89 um, one pin in 0.17 um, which
+leaves about 3.5 M5 tracks (0.048 um pitch) for each pin.
+
+Power grid
+==========
+
+- M1 and M2 rails follow the rows.
+- M5 straps run over the whole core, also over the macros onto their M4 supply pins. Over
+  the macros a denser grid of M5 and M6 straps feeds those pins, because the tag macros are
+  only 6 um tall, and it joins the core grid on M7.
+- M6 and M7 straps carry the current down from the wide M8 and M9 straps.
+- The supply pins of the block (VDD, VSS) are on M9.
+- Signals route on M1 to M7 only. M8 and M9 carry power.
+
+The static drop must stay within 2% per rail, 14 mV at the typical 0.7 V, at the power of the
+workload run and with the macro powers of the requirements (5 mW per bank, 2 mW for the
+register file, 0.6 mW per tag macro). The macros alone draw 26.8 mW, of which 20 mW sits in the
+bank field at the south-east, so the M5 straps over the banks and their vias to M4 carry the
+densest current.
+
+Protocol model
+==============
+
+The staging buffer with its queue, cancels and credits is a memory protocol, so it is
+model-checked in Murphi before the queue, filter and tag RTL is written.
+
+- The message model covers request, fill and credit, cancels by demand miss and by redirect,
+  the invalidate, line states and slot states. A message that a state does not expect is an
+  error.
+- The pipeline model runs D1 to D4 and F1 to F3 cycle by cycle against allocation, fill and
+  cancel, with only the stalls and forwarding stated here.
+
+Both run at the smallest size at which requests collide: one set of two ways, three block
+addresses, two slots, two credits, and a reset of the core domain at any step. With two ways
+and three blocks, a candidate can find both ways VALID with other blocks, so the models reach
+the eviction of a VALID line and the drop for all ways PENDING. They check that a hit returns
+the data of its own block, that no fill is lost or matched to the wrong slot, that credits stay
+between 0 and their maximum, and that nothing deadlocks. ``make model`` runs them outside CI.
+Each counterexample becomes a bench test.
+
+Kit update ECO
+==============
+
+After sign-off the kit loses SLVT flops, latches and clock gates and all xp33 cells, and M1 to
+M7 gain 15% wire capacitance. A script derives the revised kit from the installed one, and an
+ECO script on the frozen routed database swaps each banned instance for its allowed twin,
+re-extracts, repairs and routes incrementally. The clock gates are LVT from the start.
+
+The long paths take the extra capacitance hardest: the trunk and tree to the far banks and the
+east strip, bank data across the bank field to the ``dmd_rsp_`` registers, and fill data from
+the north strip into the channels. The frozen design keeps slack on those paths and about 5% of
+free placement area near them for ECO buffers.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Design
+   * - Setup and hold at 900 MHz, SS 0.63 V 100 C with 5% OCV, hold also at FF,
+       uncertainty 33 ps setup and 8 ps hold
+     - Each port path one register deep at its pin, placed timing within 5% of the period
+       before the first full pass
+   * - Insertion at most 350 ps, skew at most 80 ps
+     - Designed trunk and bounded tree, measured by our script
+   * - SLVT at most 32% of cells
+     - LVT flops and clock gates, RVT or LVT logic, SLVT swapped in by slack only
+   * - Static IR drop at most 2% per rail
+     - Grid above, checked with the macro powers of the requirements
+   * - Demand hit latency at most 6 cycles
+     - 5 by construction, measured on each hit by the bench
+   * - One-cycle confidence update
+     - Q3 with forwarding, checked step by step on back-to-back quads of one stream
+   * - 57.6 GB/s
+     - One bank access a cycle, 60.8 bytes per cycle or more in the workload run
+   * - About 50,000 cells and 13 SRAMs
+     - ``LANES`` set after the first synthesis, cell ceiling 100,000
