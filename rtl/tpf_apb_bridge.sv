@@ -33,6 +33,7 @@ module tpf_apb_bridge (
   logic   alive_sync;
   logic   start;
   logic   ack_rise;
+  logic [1:0] settle;
 
   // SYNCHRONIZERS
   tpf_sync u_ack_sync (
@@ -49,7 +50,16 @@ module tpf_apb_bridge (
     .q     (alive_sync)
   );
 
-  assign start    = (state == IDLE) && apb_psel && apb_penable && !ack_sync;
+  // The alive synchronizer restarts with this domain's reset, so no access starts until it has refilled.
+  always_ff @(posedge apb_pclk) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign start    = (state == IDLE) && apb_psel && apb_penable && !ack_sync && settle[1];
   assign ack_rise = (state == WAIT_ACK) && ack_sync;
 
   // HANDSHAKE CONTROL
