@@ -1,6 +1,6 @@
 // Texture-block prefetcher of one texture processor.
 module tpf #(
-  parameter int LANES       = 2,
+  parameter int LANES       = 3,
   parameter int SCAN_CHAINS = 32
 ) (
   input  logic                   core_clk,

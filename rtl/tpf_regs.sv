@@ -172,7 +172,11 @@ module tpf_regs (
     end else if (status_sel) begin
       read_word = {13'd0, fills_held, 2'd0, live_slots, 7'd0, inv_busy};
     end else if (counter_area) begin
-      read_word = counter[counter_index];
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (counter_index == 4'(index)) begin
+          read_word = counter[index];
+        end
+      end
     end else if (desc_area && !cfg_addr[2]) begin
       read_word = desc_base[desc_index];
     end else if (desc_area) begin
