@@ -1,0 +1,28 @@
+# Guillemot-TPF block build.
+# Tool commands live in tools/*.mk; everything else here is tool-neutral.
+
+SHELL       := /bin/bash
+BUILD       := build
+THREADS     ?= 8
+SIGNOFF_CFG := signoff/tpf.toml
+
+.PHONY: all rtl bench xcheck model synth floorplan place cts route finish views \
+        equiv check-floorplan early ci signoff clean
+
+all: finish
+
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
+
+# SIGN-OFF GROUPS
+bench-signoff:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+signoff: finish
+	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,175 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set build $::env(LAYOUT_BUILD)
+
+# READ
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(LAYOUT_NETLIST)
+link_design $top
+read_sdc $::env(LAYOUT_SDC)
+
+# OUTLINE
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_lib [$lib findSite $site]
+  }
+}
+set site_width [microns [$site_lib getWidth]]
+set row_height [microns [$site_lib getHeight]]
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.0f um2, %.1f%% full, %.3f:1), die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}] \
+  $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set banks [macros_of $bank_master $bank_pattern]
+set demand_tags [macros_of $tag_master $demand_tag_pattern]
+set prefetch_tags [macros_of $tag_master $prefetch_tag_pattern]
+set tables [macros_of $table_master $table_pattern]
+if {[llength $banks] != 4 || [llength $demand_tags] != 4 || [llength $prefetch_tags] != 4 || [llength $tables] != 1} {
+  error "macros found: [llength $banks] banks, [llength $demand_tags] + [llength $prefetch_tags] tags, [llength $tables] tables"
+}
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+set bank_lib [[ord::get_db] findMaster $bank_master]
+set bank_width [microns [$bank_lib getWidth]]
+set tag_lib [[ord::get_db] findMaster $tag_master]
+set tag_width [microns [$tag_lib getWidth]]
+set tag_height [microns [$tag_lib getHeight]]
+set table_lib [[ord::get_db] findMaster $table_master]
+set table_height [microns [$table_lib getHeight]]
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Banks stand back to back in pairs, so B1 and B2 share one pin channel and B3 faces the east strip.
+set b3_left [snap [expr {$core_right - $east_strip - $bank_width}] $site_width]
+set b2_left [expr {$b3_left - $bank_width}]
+set b1_left [snap [expr {$b2_left - $bank_channel - $bank_width}] $site_width]
+set b0_left [expr {$b1_left - $bank_width}]
+foreach name $banks left [list $b0_left $b1_left $b2_left $b3_left] orient {R0 MY R0 MY} {
+  place_macro -macro_name $name -location [list $left $core_bottom] -orientation $orient -exact
+}
+
+# The tag copies and the register file form one column west of B0, the register file flush north.
+set tag_left [snap [expr {$b0_left - $tag_channel - $tag_width}] $site_width]
+set table_bottom [expr {$core_top - $table_height}]
+place_macro -macro_name [lindex $tables 0] -location [list $tag_left $table_bottom] -orientation R0 -exact
+
+set demand_bottom [snap [expr {$core_bottom + $tag_floor}] $row_height]
+set prefetch_bottom [snap [expr {$table_bottom - $table_gap - 4 * $tag_height}] $row_height]
+foreach column [list $demand_tags $prefetch_tags] bottom [list $demand_bottom $prefetch_bottom] {
+  foreach name $column {
+    place_macro -macro_name $name -location [list $tag_left $bottom] -orientation R0 -exact
+    set bottom [expr {$bottom + $tag_height}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %-50s %-20s %4s  %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+check_macros
+
+# CHANNELS
+set channels [list \
+  east_strip [expr {$core_right - $b3_left - $bank_width}] \
+  bank_channel [expr {$b2_left - $b1_left - $bank_width}] \
+  tag_channel [expr {$b0_left - $tag_left - $tag_width}] \
+  west_of_tags [expr {$tag_left - $core_left}] \
+  under_tags [expr {$demand_bottom - $core_bottom}] \
+  between_tags [expr {$prefetch_bottom - $demand_bottom - 4 * $tag_height}] \
+  under_table [expr {$table_bottom - $prefetch_bottom - 4 * $tag_height}]]
+foreach {channel width} $channels {
+  puts [format "channel %-14s %6.2f um" $channel $width]
+  if {$width < $min_channel} {
+    error "$channel is $width um wide, under $min_channel"
+  }
+}
+
+# KEEP-OUTS
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+}
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+set west_split [expr {$die_height / 3.0}]
+set north_split [expr {$die_width / 2.0}]
+set clock_x [expr {$core_left + $clock_pin_offset}]
+set_io_pin_constraint -pin_names [port_names {dmd_req_*}] -region left:0-$west_split
+set_io_pin_constraint -pin_names [port_names {quad_*}] -region left:$west_split-$die_height
+set_io_pin_constraint -pin_names [port_names {dmd_rsp_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {l2_req_*}] -region top:0-$north_split
+set_io_pin_constraint -pin_names [port_names {l2_fill_*}] -region top:$north_split-$die_width
+set_io_pin_constraint -pin_names [port_names {core_rst_n}] -region bottom:0-[expr {$clock_x + 10}]
+set_io_pin_constraint -pin_names [port_names {apb_* scan_*}] -region bottom:[expr {$clock_x + 10}]-$die_width
+place_pin -pin_name core_clk -layer $pin_ver_layers -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+
+# SAVE
+write_db $build/floorplan.odb

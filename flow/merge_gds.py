@@ -1,0 +1,30 @@
+import os
+import re
+
+import pya
+
+# KLayout sets def_file, out, platform and settings_file (-rd).
+settings = {}
+for line in open(settings_file):
+    match = re.match(r"\s*set\s+(\w+)\s+\{?([^};]*)\}?", line)
+    if match:
+        settings[match.group(1)] = match.group(2).split()
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
+    [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in settings["vt_flavours"]] + \
+    [os.path.join(platform, "lef", f"{macro}.lef") for macro in settings["macro_masters"]]
+config.macro_layout_files = [os.path.join(platform, "gds", name) for name in settings["gds_cells"]]
+config.read_lef_with_def = False
+
+# The SRAMs of the kit have abstracts only, so they stay as their LEF outlines and pins.
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cells()
+if len(top) != 1:
+    raise SystemExit(f"expected one top cell, found {len(top)}")
+layout.write(out)
+print(f"wrote {out}: {layout.cells()} cells")

@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set build $::env(LAYOUT_BUILD)
+read_db $build/scan.odb
+read_sdc $::env(LAYOUT_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+
+# INPUT CHECKS
+check_macros
+check_supplies
+check_constraints 0
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+
+# INCREMENTAL PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# OUTPUT CHECKS
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v

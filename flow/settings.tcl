@@ -1,0 +1,98 @@
+# PLATFORM
+set top tpf
+set site asap7sc7p5t
+set vt_flavours {L R SL}
+set liberty_groups {AO INVBUF OA SEQ SIMPLE}
+set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64}
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*_SL DFFHQx4_* DFFLQ*}
+set power_net VDD
+set ground_net VSS
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 1.25                  ;# width over height
+set core_margin 1.08                  ;# die edge to core, four rows
+set bank_master fakeram_256x128
+set tag_master fakeram7_64x28
+set table_master fakeregfile_128x64
+set bank_pattern {u_stage_banks*}
+set demand_tag_pattern {u_stage_tags*demand*}
+set prefetch_tag_pattern {u_stage_tags*prefetch*}
+set table_pattern {u_stream_pred*}
+set east_strip 20.0                   ;# B3 pins to the east core edge
+set bank_channel 20.0                 ;# between B1 and B2
+set tag_channel 18.0                  ;# tag columns to B0
+set tag_floor 16.0                    ;# south core edge to the demand tags
+set table_gap 18.0                    ;# prefetch tags to the register file
+set min_channel 15.0
+set macro_halo 1.08                   ;# rows kept clear around macros
+set tap_distance 25.0
+
+# PINS
+set pin_hor_layers M4
+set pin_ver_layers M5
+set clock_pin_offset 4.0              ;# core_clk from the south-west corner
+set signal_min_layer M2
+set signal_max_layer M7
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set macro_m5_pitch 2.16
+set macro_m6_pitch 2.7
+set m7_width 0.544
+set m7_spacing 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_spacing 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 21.6
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# SCAN
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set async_flop_pattern {*reset_sync*}
+set async_flop_count 4
+set sync_first_stage_pattern {*_sync?meta*}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 32
+set scan_max_length 600
+set scan_domains {apb_pclk 0 core_clk 1}   ;# clock and first chain
+
+# PLACEMENT
+set port_buffer BUFx2_ASAP7_75t_L
+set place_density 0.62
+set max_placed_utilization 0.65
+
+# CLOCK TREE
+set clock_wire_layer M5
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_step 45.0                   ;# um between trunk buffers
+set tree_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_pad_margin 20.0               ;# ps
+set leaf_pad_buffer BUFx2_ASAP7_75t_L
+set hold_margin 10.0
+
+# ROUTING
+set clock_min_layer M4
+set route_iterations 64
+
+# FINISH
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set gds_cells {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+set setup_target_ps -56.0
