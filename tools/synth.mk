@@ -1,0 +1,15 @@
+# SYNTHESIS
+BUILD_DIR ?= build
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_RTL ?= $(wildcard rtl/*.sv)
+SYNTH_SDC ?= constraints/tpf_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/tpf.v
+
+$(SYNTH_DIR)/tpf.v: $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+	mkdir -p $(SYNTH_DIR)
+	FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
