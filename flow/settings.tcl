@@ -5,7 +5,7 @@ set vt_flavours {L R SL}
 set liberty_groups {AO INVBUF OA SEQ SIMPLE}
 set macro_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64}
 set tap_master TAPCELL_ASAP7_75t_R
-set dont_use_cells {*_SL DFFHQx4_* DFFLQ*}
+set dont_use_cells {*_SL DFFHQx4_* DFFLQ* SDF*_R DFF*_R ICG*_R}
 set power_net VDD
 set ground_net VSS
 

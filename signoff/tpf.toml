@@ -35,3 +35,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The scan ports are static in functional mode. They keep budgets there so that the first and last flop of every
+# chain are constrained: half a core_clk period for the core chains, and the APB budget for chain 0.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
