@@ -326,8 +326,10 @@ four core cycles after ``core_rst_n`` rises, and a valid offered earlier waits f
   come in the order of the lookups, whether they hit or miss, and the port has no back-pressure.
 - On a hit, ``dmd_rsp_hit`` is high and ``dmd_rsp_data`` equals the ``l2_fill_data`` of the fill
   that staged the block, bit for bit.
-- On a miss, ``dmd_rsp_hit`` is low and ``dmd_rsp_data`` holds the data of the last hit
-  (unknown before the first hit after power-up). A miss on a block that waits for L2 cancels
+- On a miss, ``dmd_rsp_hit`` is low and ``dmd_rsp_data`` holds the data of the last hit.
+  It is unknown from power-up, and from each assertion of ``core_rst_n``, until the first hit
+  that follows, because the data registers have no reset and may take a hit that was in flight
+  when the reset asserted. A miss on a block that waits for L2 cancels
   its request (section Where requests meet).
 - ``dmd_rsp_tag`` returns ``dmd_req_tag``.
 
@@ -362,8 +364,8 @@ L2 request word
    * - 47:44
      - Descriptor index
 
-``l2_req_data`` holds its last value while ``l2_req_valid`` is low, and is unknown after
-power-up until the first request.
+``l2_req_data`` holds its last value while ``l2_req_valid`` is low. It is unknown from
+power-up, and from each assertion of ``core_rst_n``, until the first request that follows.
 
 Requests
 --------
@@ -549,8 +551,9 @@ APB access and resets
    * - Access starts while the APB side sees the core in reset
      - Ends with ``apb_pslverr`` high and no effect
    * - ``core_rst_n`` falls during an access
-     - Ends with ``apb_pslverr`` high while ``core_rst_n`` is still low (within 4
-       ``apb_pclk`` cycles). A write that the core had already performed is cleared by the
+     - Ends with ``apb_pslverr`` high at the latest on the fifth ``apb_pclk`` edge after the
+       assertion, and the request to the core is low before the core leaves reset. At the
+       minimum reset length the access may end just after ``core_rst_n`` rises. A write that the core had already performed is cleared by the
        reset. No register is written with the wrong address or data, and nothing is written
        after the reset.
    * - Access completes at the fall of ``core_rst_n``
