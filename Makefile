@@ -11,8 +11,9 @@ SIGNOFF_CFG := signoff/tpf.toml
 
 all: finish
 
+include mk/stamps.mk
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(wildcard mk/*.mk))
+include $(filter-out mk/stamps.mk,$(sort $(wildcard mk/*.mk)))
 
 # SIGN-OFF GROUPS
 bench-signoff:

@@ -1,0 +1,18 @@
+# CONTENT STAMPS
+# Stages depend on these stamps, not on the sources themselves, so a stage redoes when an input's content
+# changes and not when only its date does (a fresh checkout, a touched file).
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	@mk/stamp.sh $@ $(STAMP_FILES_$*)
+
+STAMP_FILES_rtl          = $(sort $(wildcard rtl/*.sv))
+STAMP_FILES_constraints  = $(sort $(wildcard constraints/*.sdc))
+STAMP_FILES_synth_script = tools/synth.tcl tools/synth.mk
+STAMP_FILES_flow         = $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/layout_hooks.tcl
+STAMP_FILES_bench        = $(sort $(wildcard tb/*.sv tb/macros/*.v tb/cells/*.v)) tools/sim.mk
+
+stamp = $(STAMPS)/$(1).sum
