@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: synth
 synth: $(SYNTH_DIR)/tpf.v
 
-$(SYNTH_DIR)/tpf.v: $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/tpf.v: $(call stamp,rtl) $(call stamp,constraints) $(call stamp,synth_script)
 	mkdir -p $(SYNTH_DIR)
 	FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
