@@ -173,3 +173,46 @@ the specification.
      - The models use three block addresses with the two ways and are checked to reach both
        cases.
      - Murphi pipeline model, Murphi message model
+
+Protocol model findings
+=======================
+
+The protocol models were written from the plan and its decisions before the queue, filter and
+tag RTL. They found the cases below. Each was checked against the RTL as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PM-1
+     - An invalidate cancels slot 0 (block B, way 1) while B's demand-copy tag write still
+       waits in the buffer. B is predicted again and takes slot 0 in way 0. The stale write sets
+       slot 0's done flag, B's fill drains into way 0 under the demand tag of A, and a lookup
+       of A returns B's texels.
+     - serious
+     - The filter empties the write buffer on an invalidate, and drops a buffered entry whose
+       slot number is handed out again, so no stale entry can set a reused slot's flag. The
+       queue also sets the flag only when the slot holds that block.
+     - Murphi message model (with the stale entry dropped); invalidate
+   * - PM-2
+     - A candidate of stream S is in F3 in the cycle in which S is redirected. Its epoch still
+       matches, so it allocates on the redirect edge, and the cancel compares only the slots
+       that existed before that edge. A block along the old trend is then fetched.
+     - minor
+     - The queue cancels the slot that an allocation takes on the same edge as a redirect of
+       its stream (or a demand miss on its block). No port change was needed.
+     - Murphi pipeline model; dr_cases (redirect)
+   * - PM-3
+     - The epoch is one bit. Two redirects of one stream can come five quads apart, and a
+       candidate can spend up to about 15 cycles between Q4 and F3, so a candidate from two
+       trends back finds its epoch current again and allocates.
+     - minor
+     - Not fixed. It costs one wasted prefetch and never wrong data, and needs two redirects
+       of one stream inside the candidate's time in the pipeline. A 2-bit epoch would close it
+       and is listed as an open item.
+     - Argued by hand; no test
