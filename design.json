@@ -22,12 +22,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tpf_tb",
@@ -36,18 +52,46 @@
       "tb/macros/fakeram_256x128.v",
       "tb/macros/fakeram7_64x28.v",
       "tb/macros/fakeregfile_128x64.v",
+      "tb/tpf_tb_pkg.sv",
+      "tb/tpf_tb_l2.sv",
       "tb/tpf_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 20,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=confidence",
+      "+test=reset_core +seed=1 +apb_phase_ns=3.217 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_apb +seed=2 +apb_phase_ns=7.771 +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=reset_both +seed=3 +apb_phase_ns=5.393 +verilator+rand+reset+2 +verilator+seed+37",
+      "+test=dr_cases",
+      "+test=invalidate",
+      "+test=case +case=steady_x,edges_and_mips,interleaved_redirect"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tpf_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tpf_func.sdc"]},
-  "goal": {"figure": "bench_bank_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tpf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

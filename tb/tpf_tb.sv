@@ -2264,7 +2264,7 @@ module tpf_tb;
             fail($sformatf("starvation: FILLS_HELD %0d while %0d to %0d fills were between the port and the banks",
                            status[18:16], fills_held_min, fills_held_max));
           end
-          $display("FIGURE fills_held_read %0d (%0d to %0d)", status[18:16], fills_held_min, fills_held_max);
+          $display("fills_held_read %0d (%0d to %0d)", status[18:16], fills_held_min, fills_held_max);
         end
       end
     join
