@@ -17,7 +17,7 @@ include $(filter-out mk/stamps.mk,$(sort $(wildcard mk/*.mk)))
 
 # SIGN-OFF GROUPS
 bench-signoff:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
