@@ -78,8 +78,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # The chains carry data only while scan_en is high, which this mode holds low. Their ports are still given
 # budgets, so that the first and last flop of every chain have a constrained endpoint. Chain 0 is the
 # apb_pclk domain.
-set scan_core_in [get_ports {scan_in[*]}]
-set scan_core_out [get_ports {scan_out[*]}]
+set chain_count [llength [get_ports scan_in[*]]]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+}
 set scan_apb_in [get_ports {scan_in[0]}]
 set scan_apb_out [get_ports {scan_out[0]}]
 set_input_delay {*}$core_edge -max 555 $scan_core_in

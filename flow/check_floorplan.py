@@ -153,11 +153,13 @@ def main():
     prefetch = macros(settings["tag_master"], settings["prefetch_tag_pattern"])
     tables = macros(settings["table_master"], settings["table_pattern"])
     near = 0.01
+    # Macros sit up to one M4 track pitch off a core edge, so that their pins lie on the tracks.
+    track = 0.048
     if check.require(len(banks) == 4 and len(demand) == 4 and len(prefetch) == 4 and len(tables) == 1,
                      f"macros found: {len(banks)} banks, {len(demand)}+{len(prefetch)} tags, {len(tables)} tables"):
         for name, orient in zip(banks, ["N", "FN", "N", "FN"]):
             check.require(components[name]["place"][2] == orient, f"{name} is {components[name]['place'][2]}, not {orient}")
-            check.require(abs(box(name)[1] - core[1]) < near, f"{name} is not flush with the south core edge")
+            check.require(abs(box(name)[1] - core[1]) < track, f"{name} is not flush with the south core edge")
             check.require(components[name]["status"] in ("FIXED", "FIRM"), f"{name} is not fixed")
         b = [box(n) for n in banks]
         check.require(abs(b[0][2] - b[1][0]) < near and abs(b[2][2] - b[3][0]) < near, "banks are not back to back in pairs")
@@ -168,14 +170,15 @@ def main():
             for name in column:
                 check.require(components[name]["place"][2] == "N", f"{name} is not R0")
             check.require(all(abs(q[0] - boxes[0][0]) < near for q in boxes), "tag column is not aligned")
-            check.require(all(abs(boxes[i][3] - boxes[i + 1][1]) < near for i in range(3)), "tag column is not abutted")
+            check.require(all(abs(boxes[i + 1][1] - boxes[i][3] - settings["tag_gap"]) < near for i in range(3)),
+                          "tags in a column are not one gap apart")
         d0, p0 = box(demand[0]), box(prefetch[0])
         check.require(box(prefetch[0])[1] > box(demand[3])[3], "prefetch tags do not stand above the demand tags")
         check.require(b[0][0] - d0[2] >= settings["min_channel"], f"tag channel {b[0][0] - d0[2]:.2f} um")
         check.require(p0[1] - box(demand[3])[3] >= settings["min_channel"], "gap between tag columns too narrow")
         table = box(tables[0])
         check.require(components[tables[0]]["place"][2] == "N", "register file is not R0")
-        check.require(abs(table[3] - core[3]) < near, "register file is not flush with the north core edge")
+        check.require(abs(table[3] - core[3]) < track, "register file is not flush with the north core edge")
         check.require(table[1] - box(prefetch[3])[3] >= settings["min_channel"], "register file too close to the tags")
         check.require(d0[0] - core[0] >= settings["min_channel"], "no room west of the tag column")
 

@@ -18,9 +18,32 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
 
+# MODE PORT TREES
+# Every mode holds these ports by case analysis, so timing repair sees no slew on their buffer trees and would
+# shrink the buffers to delay cells. The trees are kept as placement built them.
+foreach port $mode_ports {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
 # MACRO CLOCK PINS
-# The macros leave the clock net for the tree build and join the register tree afterwards, so the tree builder
-# does not give them a tree of their own.
+# The macros leave the clock net while the tree is built, and join the register tree afterwards; left on it, they
+# get a branch of their own that the tree builder balances against their insertion delay, not the registers.
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -46,17 +69,20 @@ set centroid_y [expr {$sum_y / $sinks}]
 puts [format "clock sinks %d, centroid (%.1f, %.1f) um" $sinks [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}]]
 
 # TRUNK
-# Buffers at even steps from the south-west entry to the centroid; the last one drives every first-level sink.
+# Buffers at even steps from the south-west entry to the centroid, the first at the entry, so the port's
+# driver sees a short wire. They are kept out of reach of the tree builder, which grows the tree from the last
+# trunk net.
 set entry_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2.0}]
 set entry_y [expr {([$entry_box yMin] + [$entry_box yMax]) / 2.0}]
 set length [expr {(abs($centroid_x - $entry_x) + abs($centroid_y - $entry_y)) / $dbu}]
-set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+set stages [expr {max(2, int(ceil($length / $trunk_step)))}]
 set trunk_master [$db findMaster $trunk_buffer]
 set loads [$clock_net getITerms]
 set input_net $clock_net
+set trunk_nets [list [$clock_net getName]]
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  set share [expr {double($stage) / $stages}]
+  set share [expr {double($stage - 1) / ($stages - 1)}]
   set x [expr {$entry_x + $share * ($centroid_x - $entry_x)}]
   set y [expr {$entry_y + $share * ($centroid_y - $entry_y)}]
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
@@ -66,6 +92,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   set input_net [odb::dbNet_create $block clock_trunk_$stage]
   $input_net setSigType CLOCK
   [$buffer findITerm Y] connect $input_net
+  lappend trunk_nets clock_trunk_$stage
 }
 foreach iterm $loads {
   $iterm disconnect
@@ -74,42 +101,27 @@ foreach iterm $loads {
 detailed_placement
 for {set stage 1} {$stage <= $stages} {incr stage} {
   [$block findInst clock_trunk_$stage] setPlacementStatus FIRM
+  set_dont_touch [get_cells clock_trunk_$stage]
 }
+set_dont_touch [get_nets [lrange $trunk_nets 0 end-1]]
 puts "clock trunk: $stages x $trunk_buffer over [format %.1f $length] um"
 
 # TREE
-set tree_nets [list [$input_net getName] [[[$block findBTerm apb_pclk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_buffer -buf_list $tree_buffers -sink_clustering_enable {*}$tree_tool_args
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffers {*}$tree_tool_args
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TRUNK WIRES
+create_ndr -name clock_trunk -width [list $trunk_rule_layers $trunk_width] -spacing [list $trunk_rule_layers *2]
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+  set_net_routing -layers $trunk_layers [get_nets $name]
+}
 
 # MACROS ON THE REGISTER TREE
-foreach iterm $macro_clock_pins {
-  set box [[$iterm getInst] getBBox]
-  set best ""
-  set best_distance 1e30
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set other [$inst getBBox]
-    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMax])}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  $iterm connect [[$best findITerm Y] getNet]
-}
-
-# UNGATED LEAVES
-# The gates add delay that the tree builder balances only coarsely, so each ungated leaf net gets a delay
-# buffer when the ungated registers arrive earlier than the gated ones by more than the margin.
-estimate_parasitics -placement
+# Each macro clock pin gets its own buffer, fed from the same net as the nearest leaf buffer of ungated registers
+# and placed at the pin, so the macro is clocked with those registers and their leaf keeps its load. The buffer is
+# a strong one, because a macro clock pin loads it like a whole leaf.
 proc behind_gate {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -129,6 +141,52 @@ proc behind_gate {net} {
   return 0
 }
 
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers && ![behind_gate $net]} {
+    lappend leaf_drivers $inst
+  }
+}
+set macro_index 0
+foreach iterm $macro_clock_pins {
+  set box [$iterm getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach inst $leaf_drivers {
+    set other [$inst getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] clkbuf_macro_$macro_index]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clkbuf_macro_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr macro_index
+  puts [format "macro %s beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# UNGATED LEAVES
+# The gates add delay that the tree builder may balance only coarsely, so each ungated leaf net gets a delay
+# buffer when the ungated registers arrive earlier than the gated ones by more than the margin.
 set arrivals {gated {} ungated {}}
 set ungated_nets {}
 foreach inst [$block getInsts] {
@@ -145,9 +203,10 @@ foreach inst [$block getInsts] {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / max(1, [llength $values])}]
 }
-set gap [expr {[mean [dict get $arrivals gated]] - [mean [dict get $arrivals ungated]]}]
-puts [format "leaf arrival: gated %.1f ps, ungated %.1f ps" [mean [dict get $arrivals gated]] [mean [dict get $arrivals ungated]]]
-if {$gap > $leaf_pad_margin} {
+set gated_mean [mean [dict get $arrivals gated]]
+set ungated_mean [mean [dict get $arrivals ungated]]
+puts [format "leaf arrival: gated %.1f ps, ungated %.1f ps" $gated_mean $ungated_mean]
+if {$gated_mean - $ungated_mean > $leaf_pad_margin} {
   foreach name [dict keys $ungated_nets] {
     insert_buffer -net [get_nets $name] -buffer_cell $leaf_pad_buffer -buffer_name leaf_pad -net_name leaf_pad
   }
@@ -155,20 +214,22 @@ if {$gap > $leaf_pad_margin} {
 }
 
 # REPAIR
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+# Port budgets follow the built tree, so the constraints are read again before timing repair.
+source $::env(FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
-repair_clock_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+
+# OUTPUT CHECKS
 global_connect
 check_supplies
 check_macros
-
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+
 write_db $build/cts.odb
-write_sdc $build/cts.sdc
+write_def $build/cts.def

@@ -96,17 +96,56 @@ foreach name $banks left [list $b0_left $b1_left $b2_left $b3_left] orient {R0 M
 }
 
 # The tag copies and the register file form one column west of B0, the register file flush north.
+# Stacked tags stand two M4 tracks apart, because the lowest pin of a tag, and the obstruction of the tag below,
+# would otherwise lie nearer to an obstruction than the wide-metal spacing allows.
 set tag_left [snap [expr {$b0_left - $tag_channel - $tag_width}] $site_width]
 set table_bottom [expr {$core_top - $table_height}]
 place_macro -macro_name [lindex $tables 0] -location [list $tag_left $table_bottom] -orientation R0 -exact
 
 set demand_bottom [snap [expr {$core_bottom + $tag_floor}] $row_height]
-set prefetch_bottom [snap [expr {$table_bottom - $table_gap - 4 * $tag_height}] $row_height]
+set column_height [expr {4 * $tag_height + 3 * $tag_gap}]
+set prefetch_bottom [snap [expr {$table_bottom - $table_gap - $column_height}] $row_height]
 foreach column [list $demand_tags $prefetch_tags] bottom [list $demand_bottom $prefetch_bottom] {
   foreach name $column {
     place_macro -macro_name $name -location [list $tag_left $bottom] -orientation R0 -exact
-    set bottom [expr {$bottom + $tag_height}]
+    set bottom [expr {$bottom + $tag_height + $tag_gap}]
   }
+}
+
+# PINS ON TRACKS
+# The router enters a macro pin only along a track, so each macro moves by less than one track pitch until its
+# pins lie on the tracks of their layer: up where that keeps it inside the core, else down. A pin that a track
+# of the layer above crosses is entered by a via whose metal reaches into the macro and breaks spacing there,
+# so a tag macro or the register file, whose pins fill every track, also moves sideways until its pins lie between
+# those tracks. The banks stand back to back and keep their places across.
+set pin_layer [[ord::get_db_tech] findLayer $macro_pin_layer]
+set cross_layer [[$pin_layer getUpperLayer] getUpperLayer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_pitch
+lassign [[$block findTrackGrid $cross_layer] getGridPatternX 0] cross_origin cross_count cross_pitch
+set core_box [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      break
+    }
+  }
+  set pin [$iterm getBBox]
+  set shift_y [expr {($track_origin - ([$pin yMin] + [$pin yMax]) / 2) % $track_pitch}]
+  if {[[$inst getBBox] yMax] + $shift_y > [$core_box yMax]} {
+    set shift_y [expr {$shift_y - $track_pitch}]
+  }
+  set shift_x 0
+  set from_track [expr {([$pin xMin] - $cross_origin) % $cross_pitch}]
+  set dense [expr {[[$inst getMaster] getName] in [list $tag_master $table_master]}]
+  if {$dense && ($from_track == 0 || $from_track + [$pin dx] >= $cross_pitch)} {
+    set shift_x [expr {($cross_pitch - [$pin dx]) / 2 - $from_track}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
 }
 
 foreach inst [$block getInsts] {
@@ -126,8 +165,8 @@ set channels [list \
   tag_channel [expr {$b0_left - $tag_left - $tag_width}] \
   west_of_tags [expr {$tag_left - $core_left}] \
   under_tags [expr {$demand_bottom - $core_bottom}] \
-  between_tags [expr {$prefetch_bottom - $demand_bottom - 4 * $tag_height}] \
-  under_table [expr {$table_bottom - $prefetch_bottom - 4 * $tag_height}]]
+  between_tags [expr {$prefetch_bottom - $demand_bottom - $column_height}] \
+  under_table [expr {$table_bottom - $prefetch_bottom - $column_height}]]
 foreach {channel width} $channels {
   puts [format "channel %-14s %6.2f um" $channel $width]
   if {$width < $min_channel} {

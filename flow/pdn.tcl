@@ -40,6 +40,39 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# REDUNDANT VIAS
+# Where an M6 strap ends under an M7 strap, pdngen puts a one-row via array on each edge of the strap inside the
+# full array, and their cuts stand 8 nm from the array's. Every via array that lies inside another of its net on
+# the same layers is removed.
+set redundant {}
+foreach net [list $power_net $ground_net] {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    set arrays {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      dict lappend arrays "[[$via getBottomLayer] getName] [$box xMin] [$box xMax]" $box
+    }
+    dict for {key boxes} $arrays {
+      foreach box $boxes {
+        foreach other $boxes {
+          if {[$other yMin] <= [$box yMin] && [$box yMax] <= [$other yMax]
+              && [$other yMax] - [$other yMin] > [$box yMax] - [$box yMin]} {
+            lappend redundant $box
+            break
+          }
+        }
+      }
+    }
+  }
+}
+foreach box $redundant {
+  odb::dbSBox_destroy $box
+}
+puts "supplies: [llength $redundant] redundant via arrays removed"
+
 # CHECK
 global_connect
 check_supplies

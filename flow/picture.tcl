@@ -13,4 +13,5 @@ foreach macro $macro_masters {
 read_def $build/$stage.def
 
 # Power straps hide the cells at this scale, so they are left out of the picture.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png

@@ -24,9 +24,11 @@ set east_strip 20.0                   ;# B3 pins to the east core edge
 set bank_channel 20.0                 ;# between B1 and B2
 set tag_channel 18.0                  ;# tag columns to B0
 set tag_floor 16.0                    ;# south core edge to the demand tags
+set tag_gap 0.096                     ;# between stacked tags, two M4 tracks
 set table_gap 18.0                    ;# prefetch tags to the register file
 set min_channel 15.0
 set macro_halo 1.08                   ;# rows kept clear around macros
+set macro_pin_layer M4
 set tap_distance 25.0
 
 # PINS
@@ -67,6 +69,7 @@ set async_flop_pattern {*reset_sync*}
 set async_flop_count 4
 set sync_first_stage_pattern {*_sync?meta*}
 set scan_enable_port scan_en
+set mode_ports {scan_en scan_mode}   ;# held by case analysis in every mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_count 32
@@ -81,18 +84,30 @@ set max_placed_utilization 0.65
 # CLOCK TREE
 set clock_wire_layer M5
 set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_step 45.0                   ;# um between trunk buffers
+set trunk_step 90.0                   ;# um between trunk buffers
+set trunk_layers M6-M7
+set trunk_rule_layers M6:M7
+set trunk_width 0.16                  ;# um, the first width of the M6 and M7 width tables over twice the least
 set tree_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set leaf_pad_margin 20.0               ;# ps
+set leaf_pad_margin 20.0              ;# ps
 set leaf_pad_buffer BUFx2_ASAP7_75t_L
-set hold_margin 10.0
+set hold_margin 10.0                    ;# ps, extraction lands up to 6 ps below global-route estimates
+set clock_insertion_limit 350.0        ;# ps, every sink, every corner
+set clock_skew_limit 80.0              ;# ps
+set clock_slew_limit 60.0              ;# ps, register and macro clock pins
+set corner_processes {slow SS typical TT fast FF}
 
 # ROUTING
 set clock_min_layer M4
 set route_iterations 64
 
 # FINISH
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+}
 set gds_cells {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
 set setup_target_ps -56.0
+set gds_allow_empty {fake*}             ;# the SRAM abstracts have no layout
