@@ -5,14 +5,16 @@ LAYOUT_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_BUILD ?= build/layout
+VIEWS_BUILD ?= build/views
 LAYOUT_NETLIST ?= build/synth/tpf.v
 LAYOUT_SDC ?= constraints/tpf_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/tpf_shift.sdc
 PYTHON ?= python3
 KLAYOUT ?= klayout
 PICTURE_TOOL ?= openroad
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
-export PLATFORM_DIR LAYOUT_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS
+export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS
 export FLOW_DIR = flow
 
 LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl
@@ -26,7 +28,7 @@ define layout_stage
 	@grep -E 'LPN-0001|^outline|^channel|^scan|^macros|^supplies' $(LAYOUT_BUILD)/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan place place-report cts route finish check-floorplan
+.PHONY: floorplan pdn scan place place-report cts route finish check-floorplan clock-report views
 
 floorplan: $(LAYOUT_BUILD)/floorplan.odb
 pdn: $(LAYOUT_BUILD)/pdn.odb
@@ -35,7 +37,9 @@ place: $(LAYOUT_BUILD)/place.odb $(LAYOUT_BUILD)/place.png
 place-report: $(LAYOUT_BUILD)/place_report.log
 cts: $(LAYOUT_BUILD)/cts.odb
 route: $(LAYOUT_BUILD)/route.odb
-finish: $(LAYOUT_BUILD)/final.gds
+finish: $(LAYOUT_BUILD)/final.gds $(LAYOUT_BUILD)/final.png
+clock-report: $(LAYOUT_BUILD)/clock_report.log
+views: $(VIEWS_BUILD)/tpf.lef
 
 # STAGES
 $(LAYOUT_BUILD)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
@@ -54,24 +58,55 @@ $(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb flow/report_place.tc
 	$(LAYOUT_RUN) -log $@ flow/report_place.tcl > /dev/null
 	@grep -E '^worst slack|^tns|endpoints|^Design area|^instances' $@
 
-$(LAYOUT_BUILD)/cts.odb: $(LAYOUT_BUILD)/place.odb flow/cts.tcl
+$(LAYOUT_BUILD)/cts.odb: $(LAYOUT_BUILD)/place.odb flow/cts.tcl flow/modes.tcl $(LAYOUT_SHIFT_SDC)
 	$(call layout_stage,cts)
 
-$(LAYOUT_BUILD)/route.odb: $(LAYOUT_BUILD)/cts.odb flow/route.tcl
+$(LAYOUT_BUILD)/route.odb: $(LAYOUT_BUILD)/cts.odb flow/route.tcl flow/modes.tcl
 	$(call layout_stage,route)
+	@grep -E '^global route|^worst slack|^tns|GRT-9038|violations are left' $(LAYOUT_BUILD)/route.log
 
-$(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/route.odb flow/finish.tcl
+$(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/route.odb flow/finish.tcl flow/modes.tcl
 	$(call layout_stage,finish)
+	@grep -E '^worst slack|^tns' $(LAYOUT_BUILD)/finish.log
 
 $(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd settings_file=flow/settings.tcl > $(LAYOUT_BUILD)/merge_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/merge_gds.log; exit 1; }
 
+# CLOCK TREES
+# Insertion delay, skew and tree slew of both clocks on the routed layout, in each mode at each corner.
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_MODES ?= constraints/tpf_func.sdc constraints/tpf_shift.sdc
+
+$(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb flow/clock_report.tcl $(CLOCK_MODES)
+	@rm -f $@ $@.part; status=0; \
+	for corner in $(CLOCK_CORNERS); do for sdc in $(CLOCK_MODES); do \
+	  log=$(LAYOUT_BUILD)/clock_$${corner}_$$(basename $$sdc .sdc).log; \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc $(LAYOUT_RUN) -log $$log flow/clock_report.tcl > /dev/null || status=1; \
+	  grep -q ' apb_pclk: .* tree pins' $$log || status=1; \
+	  grep -E ' (core_clk|apb_pclk): |^FAIL|Error' $$log >> $@.part; \
+	done; done; cat $@.part; \
+	if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; echo "clock limits missed or not measured"; exit 1; fi
+
+# HAND-OFF VIEWS
+# Each corner's timing view comes from a session that has only that corner loaded.
+VIEW_CORNERS ?= slow typical fast
+
+$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds flow/views.tcl
+	@mkdir -p $(VIEWS_BUILD)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(VIEWS_BUILD)/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(VIEWS_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_BUILD)/tpf.gds
+
 # PICTURES
+$(LAYOUT_BUILD)/final.png: PICTURE_WIDTH = 600
 $(LAYOUT_BUILD)/%.png: $(LAYOUT_BUILD)/%.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(PICTURE_TOOL) -no_init -no_splash -exit flow/picture.tcl \
-	  > $(LAYOUT_BUILD)/$*_picture.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$*_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* PICTURE_WIDTH=$(or $(PICTURE_WIDTH),1200) $(PICTURE_TOOL) -no_init \
+	  -no_splash -exit flow/picture.tcl > $(LAYOUT_BUILD)/$*_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/$*_picture.log; exit 1; }
 	@test -s $@
 
 # FLOORPLAN RULES
