@@ -16,3 +16,9 @@ STAMP_FILES_flow         = $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout
 STAMP_FILES_bench        = $(sort $(wildcard tb/*.sv tb/macros/*.v tb/cells/*.v)) tools/sim.mk
 
 stamp = $(STAMPS)/$(1).sum
+
+# One stamp for each source file, under the file's own path.
+$(STAMPS)/files/%: FORCE
+	@mk/stamp.sh $@ $*
+
+src = $(addprefix $(STAMPS)/files/,$(1))
