@@ -42,34 +42,34 @@ clock-report: $(LAYOUT_BUILD)/clock_report.log
 views: $(VIEWS_BUILD)/tpf.lef
 
 # STAGES
-$(LAYOUT_BUILD)/floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+$(LAYOUT_BUILD)/floorplan.odb: $(LAYOUT_NETLIST) $(call src,$(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS))
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_BUILD)/pdn.odb: $(LAYOUT_BUILD)/floorplan.odb flow/pdn.tcl
+$(LAYOUT_BUILD)/pdn.odb: $(LAYOUT_BUILD)/floorplan.odb $(call src,flow/pdn.tcl)
 	$(call layout_stage,pdn)
 
-$(LAYOUT_BUILD)/scan.odb: $(LAYOUT_BUILD)/pdn.odb flow/scan_swap.tcl
+$(LAYOUT_BUILD)/scan.odb: $(LAYOUT_BUILD)/pdn.odb $(call src,flow/scan_swap.tcl)
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(call src,flow/place.tcl flow/scan_stitch.tcl)
 	$(call layout_stage,place)
 
-$(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb flow/report_place.tcl
+$(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb $(call src,flow/report_place.tcl)
 	$(LAYOUT_RUN) -log $@ flow/report_place.tcl > /dev/null
 	@grep -E '^worst slack|^tns|endpoints|^Design area|^instances' $@
 
-$(LAYOUT_BUILD)/cts.odb: $(LAYOUT_BUILD)/place.odb flow/cts.tcl flow/modes.tcl $(LAYOUT_SHIFT_SDC)
+$(LAYOUT_BUILD)/cts.odb: $(LAYOUT_BUILD)/place.odb $(call src,flow/cts.tcl flow/modes.tcl $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,cts)
 
-$(LAYOUT_BUILD)/route.odb: $(LAYOUT_BUILD)/cts.odb flow/route.tcl flow/modes.tcl
+$(LAYOUT_BUILD)/route.odb: $(LAYOUT_BUILD)/cts.odb $(call src,flow/route.tcl flow/modes.tcl)
 	$(call layout_stage,route)
 	@grep -E '^global route|^worst slack|^tns|GRT-9038|violations are left' $(LAYOUT_BUILD)/route.log
 
-$(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/route.odb flow/finish.tcl flow/modes.tcl
+$(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/route.odb $(call src,flow/finish.tcl flow/modes.tcl)
 	$(call layout_stage,finish)
 	@grep -E '^worst slack|^tns' $(LAYOUT_BUILD)/finish.log
 
-$(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb flow/merge_gds.py
+$(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb $(call src,flow/merge_gds.py)
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd settings_file=flow/settings.tcl > $(LAYOUT_BUILD)/merge_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/merge_gds.log; exit 1; }
@@ -79,7 +79,7 @@ $(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb flow/merge_gds.py
 CLOCK_CORNERS ?= slow typical fast
 CLOCK_MODES ?= constraints/tpf_func.sdc constraints/tpf_shift.sdc
 
-$(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb flow/clock_report.tcl $(CLOCK_MODES)
+$(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb $(call src,flow/clock_report.tcl $(CLOCK_MODES))
 	@rm -f $@ $@.part; status=0; \
 	for corner in $(CLOCK_CORNERS); do for sdc in $(CLOCK_MODES); do \
 	  log=$(LAYOUT_BUILD)/clock_$${corner}_$$(basename $$sdc .sdc).log; \
@@ -93,7 +93,7 @@ $(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb flow/clock_report.tc
 # Each corner's timing view comes from a session that has only that corner loaded.
 VIEW_CORNERS ?= slow typical fast
 
-$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds flow/views.tcl
+$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds $(call src,flow/views.tcl)
 	@mkdir -p $(VIEWS_BUILD)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(VIEWS_BUILD)/views_$$corner.log flow/views.tcl > /dev/null \
@@ -103,7 +103,7 @@ $(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds flow/views.tcl
 
 # PICTURES
 $(LAYOUT_BUILD)/final.png: PICTURE_WIDTH = 600
-$(LAYOUT_BUILD)/%.png: $(LAYOUT_BUILD)/%.odb flow/picture.tcl
+$(LAYOUT_BUILD)/%.png: $(LAYOUT_BUILD)/%.odb $(call src,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* PICTURE_WIDTH=$(or $(PICTURE_WIDTH),1200) $(PICTURE_TOOL) -no_init \
 	  -no_splash -exit flow/picture.tcl > $(LAYOUT_BUILD)/$*_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/$*_picture.log; exit 1; }
