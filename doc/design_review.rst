@@ -208,11 +208,11 @@ tag RTL. They found the cases below. Each was checked against the RTL as built.
        its stream (or a demand miss on its block). No port change was needed.
      - Murphi pipeline model; dr_cases (redirect)
    * - PM-3
-     - The epoch is one bit. Two redirects of one stream can come five quads apart, and a
+     - The epoch was one bit. Two redirects of one stream can come five quads apart, and a
        candidate can spend up to about 15 cycles between Q4 and F3, so a candidate from two
-       trends back finds its epoch current again and allocates.
+       trends back found its epoch current again and allocated. The bench case built from the
+       model showed 3 requests along an old trend in 6 sweeps.
      - minor
-     - Not fixed. It costs one wasted prefetch and never wrong data, and needs two redirects
-       of one stream inside the candidate's time in the pipeline. A 2-bit epoch would close it
-       and is listed as an open item.
-     - Argued by hand; no test
+     - The epoch is now 3 bits and advances by one at each redirect. It wraps only after 8
+       redirects, at least 36 cycles, which is more than a candidate can spend in the pipeline.
+     - epoch_wrap

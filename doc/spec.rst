@@ -167,7 +167,7 @@ Stages
        is registered.
    * - Q3
      - Confidence, trend and last block are updated from the registered match in one cycle,
-       and the entry is written back. A redirect flips the epoch of the stream and cancels
+       and the entry is written back. A redirect advances the epoch of the stream and cancels
        its waiting slots at the edge that ends Q3.
    * - Q4
      - The updated confidence sets the issue distance, and up to ``LANES`` candidates are
@@ -242,8 +242,11 @@ Each of the 128 entries is one 64-bit word of the register file, least significa
      - Signed footprint step in y (-1, 0, 1)
 
 The register file powers up unknown. A valid flop for each entry, cleared by reset, qualifies
-each read, so an unwritten entry cannot reach the compare. A 1-bit epoch for each stream, also
-cleared by reset, marks the candidates of the current trend.
+each read, so an unwritten entry cannot reach the compare. A 3-bit epoch for each stream, also
+cleared by reset, marks the candidates of the current trend. Three bits are needed because a
+candidate can spend up to about 16 cycles between Q4 and F3, while a stream can be redirected
+every 5 quads. An epoch of 3 bits wraps only after 8 redirects, at least 36 cycles, so a
+candidate from an older trend can never find its epoch current again.
 
 Match and update
 ----------------
@@ -266,7 +269,7 @@ Q3 updates the entry in one cycle from the registered match:
   block, zero trend and zero confidence, and the descriptor, LOD, tag and step of the quad.
   The valid flop is set.
 - If the entry was valid and its old confidence was 4 or more, a miss is a redirect. The
-  epoch of the stream flips, and the queue cancels the WAIT slots of the stream at the same
+  epoch of the stream advances by one, and the queue cancels the WAIT slots of the stream at the same
   edge as the write.
 
 The register file returns old data for a read in the cycle of a write to the same word. Q2

@@ -187,14 +187,14 @@ module tpf #(
   // STREAM PREDICTOR
   logic                    redirect_valid;
   logic [6:0]              redirect_sidx;
-  logic [127:0]            stream_epoch;
+  logic [127:0][2:0]       stream_epoch;
   logic [LANES-1:0]        cand_valid;
   logic [LANES-1:0][19:0]  cand_bx;
   logic [LANES-1:0][19:0]  cand_by;
   logic [3:0]              cand_lod;
   logic [3:0]              cand_desc;
   logic [6:0]              cand_sidx;
-  logic                    cand_epoch;
+  logic [2:0]              cand_epoch;
 
   tpf_stream_pred #(.LANES(LANES)) u_stream_pred (
     .clk            (core_clk),
@@ -227,7 +227,7 @@ module tpf #(
   logic [LANES-1:0]       a_valid;
   logic [LANES-1:0][31:0] a_addr;
   logic [LANES-1:0][6:0]  a_sidx;
-  logic [LANES-1:0]       a_epoch;
+  logic [LANES-1:0][2:0]  a_epoch;
   logic [LANES-1:0][3:0]  a_desc;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -11,11 +11,11 @@ module tpf_addr_gen (
   input  logic [3:0]        in_lod,
   input  logic [3:0]        in_desc,
   input  logic [6:0]        in_sidx,
-  input  logic              in_epoch,
+  input  logic [2:0]        in_epoch,
   output logic              out_valid,
   output logic [31:0]       out_addr,
   output logic [6:0]        out_sidx,
-  output logic              out_epoch,
+  output logic [2:0]        out_epoch,
   output logic [3:0]        out_desc
 );
 
@@ -91,7 +91,7 @@ module tpf_addr_gen (
   logic [14:0] a1_tile_y;
   logic [5:0]  a1_morton;
   logic [6:0]  a1_sidx;
-  logic        a1_epoch;
+  logic [2:0]  a1_epoch;
   logic [3:0]  a1_desc;
 
   always_ff @(posedge clk) begin
@@ -139,7 +139,7 @@ module tpf_addr_gen (
   logic [25:0] a2_block_offset;
   logic [5:0]  a2_morton;
   logic [6:0]  a2_sidx;
-  logic        a2_epoch;
+  logic [2:0]  a2_epoch;
   logic [3:0]  a2_desc;
 
   always_ff @(posedge clk) begin

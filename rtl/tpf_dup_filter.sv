@@ -10,9 +10,9 @@ module tpf_dup_filter #(
   input  logic [LANES-1:0]       in_valid,
   input  logic [LANES-1:0][31:0] in_addr,
   input  logic [LANES-1:0][6:0]  in_sidx,
-  input  logic [LANES-1:0]       in_epoch,
+  input  logic [LANES-1:0][2:0]  in_epoch,
   input  logic [LANES-1:0][3:0]  in_desc,
-  input  logic [127:0]           stream_epoch,
+  input  logic [127:0][2:0]      stream_epoch,
 
   output logic                   pf_tag_en,
   output logic                   pf_tag_we,
@@ -55,7 +55,7 @@ module tpf_dup_filter #(
     logic [1:0]  parity;     // tag word bits 27:26
     logic [31:0] addr;
     logic [6:0]  sidx;
-    logic        epoch;
+    logic [2:0]  epoch;
     logic [3:0]  desc;
   } candidate_t;
 

@@ -17,14 +17,14 @@ module tpf_stream_pred #(
   input  logic [1:0]             q3_step_y,
   output logic                   redirect_valid,
   output logic [6:0]             redirect_sidx,
-  output logic [127:0]           stream_epoch,
+  output logic [127:0][2:0]      stream_epoch,
   output logic [LANES-1:0]       cand_valid,
   output logic [LANES-1:0][19:0] cand_bx,
   output logic [LANES-1:0][19:0] cand_by,
   output logic [3:0]             cand_lod,
   output logic [3:0]             cand_desc,
   output logic [6:0]             cand_sidx,
-  output logic                   cand_epoch,
+  output logic [2:0]             cand_epoch,
   output logic                   ev_redirect
 );
 
@@ -298,7 +298,7 @@ module tpf_stream_pred #(
     if (!rst_n)
       stream_epoch <= '0;
     else if (redirect_valid)
-      stream_epoch[q3_sidx] <= ~stream_epoch[q3_sidx];
+      stream_epoch[q3_sidx] <= stream_epoch[q3_sidx] + 3'd1;
   end
 
   // Q3 REGISTER
