@@ -69,7 +69,10 @@
       "+test=reset_both +seed=3 +apb_phase_ns=5.393 +verilator+rand+reset+2 +verilator+seed+37",
       "+test=dr_cases",
       "+test=invalidate",
-      "+test=case +case=steady_x,edges_and_mips,interleaved_redirect"
+      "+test=case +case=steady_x,edges_and_mips,interleaved_redirect",
+      "+test=directed",
+      "+test=murphi",
+      "+test=epoch_wrap"
     ]
   },
   "spec": "doc/spec.rst",

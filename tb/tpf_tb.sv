@@ -610,6 +610,35 @@ module tpf_tb;
     end
   end
 
+  // RELEASE OF THE CORE RESET
+  // The synchronizer keeps the core in reset for two edges after core_rst_n rises, and the port
+  // flops load at the third, so the first three edges take no quad or lookup. Both ready outputs
+  // are up by the fifth. A release within 20 ps of an edge is not judged.
+  realtime core_rise_time = -1.0;
+  int      edges_after_rise = 8;
+
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+    edges_after_rise = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || scan_mode) begin
+      edges_after_rise = 8;
+    end else if (edges_after_rise < 8) begin
+      edges_after_rise++;
+      if (edges_after_rise == 1 && $realtime - core_rise_time < 0.02) begin
+        edges_after_rise = 8;
+      end else if (edges_after_rise <= 3 && (quad_ready || dmd_req_ready)) begin
+        fail($sformatf("ready at edge %0d after core_rst_n rose, while the synchronized reset still holds (quad_ready %b dmd_req_ready %b)",
+                       edges_after_rise, quad_ready, dmd_req_ready));
+      end else if (edges_after_rise == 5 && !(quad_ready && dmd_req_ready)) begin
+        fail($sformatf("ready outputs not up at edge 5 after core_rst_n rose (quad_ready %b dmd_req_ready %b)",
+                       quad_ready, dmd_req_ready));
+      end
+    end
+  end
+
   // UNKNOWN CONTROL OUTPUTS
   // Four-state simulators flag a control output that is X or Z once both resets are released.
   bit core_released_seen = 0;
@@ -1079,12 +1108,15 @@ module tpf_tb;
   // Long checks run in one process and the runs call them by number, because the simulator
   // copies a timed task into every place that calls it.
   typedef enum int {PORTS_IDLE, QUIESCE, DRAIN, COUNTERS, REGISTERS, IDLE_STATUS, STANDARD_SETUP,
-                    FRESH_START} procedure_t;
+                    FRESH_START, SETTLE, DEMAND_CHECK, READ_REGISTER, WRITE_REGISTER} procedure_t;
 
-  bit         procedure_go = 0;
-  procedure_t procedure_id;
-  string      procedure_where;
-  int         procedure_served = 0;
+  bit          procedure_go = 0;
+  procedure_t  procedure_id;
+  string       procedure_where;
+  int          procedure_served = 0;
+  int          procedure_number;
+  logic [31:0] procedure_address;
+  logic [31:0] procedure_value;
 
   initial begin : procedure_server
     forever begin
@@ -1098,6 +1130,17 @@ module tpf_tb;
         IDLE_STATUS:    perform_check_idle_status(procedure_where);
         STANDARD_SETUP: perform_configure_standard();
         FRESH_START:    perform_fresh_start(procedure_where);
+        SETTLE: begin
+          perform_wait_ports_idle();
+          tick(procedure_number);
+        end
+        DEMAND_CHECK: begin
+          push_demand(procedure_address, procedure_number);
+          push_demand_idle(1);
+          perform_wait_ports_idle();
+        end
+        READ_REGISTER:  apb_read(12'(procedure_address), procedure_value);
+        WRITE_REGISTER: apb_write(12'(procedure_address), procedure_value);
         default: ;
       endcase
       procedure_go = 0;
@@ -1173,6 +1216,9 @@ module tpf_tb;
         "reset_both": watchdog_us = 20;
         "dr_cases":   watchdog_us = 60;
         "invalidate": watchdog_us = 10;
+        "directed":   watchdog_us = 80;
+        "murphi":     watchdog_us = 80;
+        "epoch_wrap": watchdog_us = 10;
         default:      watchdog_us = 60;
       endcase
     end
@@ -1195,6 +1241,9 @@ module tpf_tb;
       "invalidate": run_invalidate();
       "case":       run_case();
       "xcheck":     run_xcheck();
+      "directed":   run_directed();
+      "murphi":     run_murphi();
+      "epoch_wrap": run_epoch_wrap();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
@@ -2375,6 +2424,910 @@ module tpf_tb;
     review_invalidate();
     quiesce("invalidate");
     check_idle_status("invalidate");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // SINGLE PREDICTIONS
+  // A stream seen for the first time reaches confidence 4 at its fifth quad, which then predicts
+  // one block two quads ahead. Isotropic quads emit no lane beyond the first.
+  bit stream_index_used[128];
+  int stream_key_next = 0;
+
+  function automatic void forget_stream_keys();
+    for (int i = 0; i < 128; i++) stream_index_used[i] = 0;
+    stream_key_next = 0;
+  endfunction
+
+  // Once every stream index is taken, they are handed out again from the oldest, whose streams
+  // have long finished.
+  function automatic int fresh_key(int desc);
+    int key;
+    int sidx;
+    int used;
+    used = 0;
+    for (int i = 0; i < 128; i++) used += stream_index_used[i];
+    if (used == 128) begin
+      for (int i = 0; i < 128; i++) stream_index_used[i] = 0;
+    end
+    for (int attempt = 0; attempt < 1024; attempt++) begin
+      key = 12'h800 + ((stream_key_next + attempt) % 1024);
+      sidx = stream_index(key, desc);
+      if (!stream_index_used[sidx]) begin
+        stream_index_used[sidx] = 1;
+        stream_key_next = stream_key_next + attempt + 1;
+        return key;
+      end
+    end
+    fail("bench: every stream index is taken");
+    return 12'h800;
+  endfunction
+
+  function automatic logic [159:0] make_quad(int key, int serial, int desc, int lod, int x, int y, int dudx,
+                                             int dvdx, int dudy, int dvdy);
+    return quad_builder::build(key, serial, desc, lod, x, y, dudx, dvdx, dudy, dvdy);
+  endfunction
+
+  function automatic void predict_block_with_key(int key, int desc, int lod, int x, int y, int gap);
+    for (int i = 0; i < 5; i++) begin
+      push_quad(make_quad(key, i, desc, lod, x - 6 + i, y, ONE, 0, 0, ONE));
+      if (gap > 0) push_quad_idle(gap);
+    end
+  endfunction
+
+  function automatic void predict_block(int desc, int lod, int x, int y, int gap = 0);
+    predict_block_with_key(fresh_key(desc), desc, lod, x, y, gap);
+  endfunction
+
+  // ROUTED HELPERS
+  // These go through the procedure server, so that each is built once.
+  task automatic settle(int cycles);
+    procedure_number = cycles;
+    call_procedure(SETTLE, "");
+  endtask
+
+  task automatic demand_check(logic [31:0] address, int expect_result);
+    procedure_address = address;
+    procedure_number = expect_result;
+    call_procedure(DEMAND_CHECK, "");
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    procedure_address = 32'(address);
+    call_procedure(READ_REGISTER, "");
+    data = procedure_value;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    procedure_address = 32'(address);
+    procedure_value = data;
+    call_procedure(WRITE_REGISTER, "");
+  endtask
+
+  task automatic set_descriptor(int index, logic [31:0] base, int w_log2, int h_log2, int max_lod, bit valid);
+    logic [31:0] cfg;
+    cfg = desc_cfg_word(w_log2, h_log2, max_lod, valid);
+    write_register(desc_base_register(index), base);
+    write_register(desc_cfg_register(index), cfg);
+    shadow_base[index] = base;
+    shadow_cfg[index] = cfg;
+    model.descriptors[index] = descriptor_from_words(base, cfg);
+  endtask
+
+  function automatic int times_requested(logic [31:0] address);
+    int count = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i].address == address) count++;
+    end
+    return count;
+  endfunction
+
+  // Every block that the bench model predicts is fetched, and nothing else is.
+  task automatic expect_predictions_fetched(string where);
+    int fetched;
+    int count;
+    count = 0;
+    foreach (model.predicted_block[block]) begin
+      count++;
+      fetched = times_requested(block);
+      if (fetched == 0) begin
+        fail($sformatf("%s: predicted block %08h was never requested", where, block));
+      end
+    end
+    foreach (request_log[i]) begin
+      if (!model.predicted_block.exists(request_log[i].address)) begin
+        fail($sformatf("%s: request for block %08h, which no quad predicted", where, request_log[i].address));
+      end
+    end
+    $display("CHECK %s: %0d predicted blocks, %0d requests", where, count, request_log.size());
+  endtask
+
+  task automatic wait_invalidate_done(string where);
+    logic [31:0] status;
+    int          waited;
+    waited = 0;
+    do begin
+      tick(20);
+      read_register(REG_STATUS, status);
+      waited++;
+    end while (status[0] && waited < 100);
+    if (status[0]) fail({where, ": INV_BUSY never cleared"});
+  endtask
+
+  // Invalidate through CTRL, keeping prefetch on.  Data fetched after it comes from a new generation.
+  task automatic invalidate_now();
+    l2.generation = l2.generation + 1;
+    clear_end_cycle = 64'h7FFF_FFFF_FFFF;
+    write_register(REG_CTRL, 32'h3);
+    clear_end_cycle = cycle;
+    generation_floor = l2.generation;
+    discards_possible = 1;
+  endtask
+
+  function automatic int live_slots_of(logic [31:0] status);
+    return int'(status[13:8]);
+  endfunction
+
+  // DIRECTED: RECENT ISSUES AFTER A CANCEL
+  // A demand miss frees the waiting slot but leaves its block among the 16 recent issues, so the
+  // same block predicted again is dropped at F0 and never fetched.
+  task automatic directed_recent_after_cancel();
+    string       where;
+    logic [31:0] blocks[$];
+    logic [31:0] status;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels_after;
+    where = "recent issues after a cancel";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    set_descriptor(6, 32'h0002_0000, 5, 5, 3, 1);
+    l2.hold_ready = 1;
+    for (int i = 0; i < 17; i++) begin
+      blocks.push_back(address_of(6, 0, 8 + i % 8, 8 + i / 8));
+      predict_block(6, 0, 8 + i % 8, 8 + i / 8);
+    end
+    settle(40);
+    read_register(REG_STATUS, status);
+    if (request_log.size() != 1 || live_slots_of(status) != 17) begin
+      fail($sformatf("%s: %0d requests offered and %0d live slots, expected 1 and 17", where,
+                     request_log.size(), live_slots_of(status)));
+    end
+
+    // cancel sixteen waiting slots
+    read_register(REG_CNT_CANCELS, cancels_before);
+    for (int i = 1; i < 17; i++) demand_check(blocks[i], EXPECT_MISS);
+    tick(8);
+    read_register(REG_CNT_CANCELS, cancels_after);
+    if (cancels_after != cancels_before + 16) begin
+      fail($sformatf("%s: %0d cancels for sixteen misses on waiting blocks", where, cancels_after - cancels_before));
+    end
+
+    // predict them again
+    for (int i = 1; i < 17; i++) predict_block(6, 0, 8 + i % 8, 8 + i / 8);
+    settle(40);
+    l2.hold_ready = 0;
+    drain_requests(where);
+    foreach (request_log[i]) begin
+      if (request_log[i].address != blocks[0]) begin
+        fail($sformatf("%s: block %08h fetched again while among the 16 recent issues", where,
+                       request_log[i].address));
+      end
+    end
+    check_counters(where);
+  endtask
+
+  // DIRECTED: RECENT ISSUES AFTER A DROP
+  // Sixteen blocks in a row are dropped at F3 for a full queue, which takes each of them out of the
+  // recent-issue compare; predicted again in the same order, every one is fetched.
+  task automatic directed_recent_after_drop();
+    string       where;
+    logic [31:0] dropped[$];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    where = "recent issues after a drop";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    set_descriptor(6, 32'h0002_0000, 5, 5, 3, 1);
+    read_register(REG_CNT_DROPPED, dropped_before);
+    l2.hold_fills = 1;
+    for (int i = 0; i < 48; i++) begin
+      if (i >= 32) dropped.push_back(address_of(6, 0, 8 + i % 8, 8 + i / 8));
+      predict_block(6, 0, 8 + i % 8, 8 + i / 8);
+    end
+    settle(40);
+    read_register(REG_CNT_DROPPED, dropped_after);
+    if (request_log.size() != 32 || dropped_after != dropped_before + 16) begin
+      fail($sformatf("%s: %0d requests and %0d drops for 48 blocks with 32 slots", where, request_log.size(),
+                     dropped_after - dropped_before));
+    end
+    l2.hold_fills = 0;
+    drain_requests(where);
+    request_log.delete();
+    for (int i = 32; i < 48; i++) predict_block(6, 0, 8 + i % 8, 8 + i / 8);
+    drain_requests(where);
+    foreach (dropped[i]) begin
+      if (times_requested(dropped[i]) != 1) begin
+        fail($sformatf("%s: block %08h, dropped for a full queue, requested %0d times when predicted again",
+                       where, dropped[i], times_requested(dropped[i])));
+      end
+    end
+    if (request_log.size() != dropped.size()) begin
+      fail($sformatf("%s: %0d requests for %0d blocks", where, request_log.size(), dropped.size()));
+    end
+    check_counters(where);
+  endtask
+
+  // DIRECTED: VICTIM ORDER
+  // Six blocks of every set, placed one round at a time: four fill the ways in order, then each
+  // eviction takes the way at the set's pointer, which starts at 0 after a core reset.
+  function automatic int set_column(int set, int index);
+    return 8 + 8 * index + ((set >> 4) & 1) * 4 + ((set >> 2) & 1) * 2 + (set & 1);
+  endfunction
+
+  function automatic int set_row(int set);
+    return ((set >> 5) & 1) * 4 + ((set >> 3) & 1) * 2 + ((set >> 1) & 1);
+  endfunction
+
+  function automatic logic [31:0] set_block(int set, int index);
+    return address_of(0, 0, set_column(set, index), set_row(set));
+  endfunction
+
+  task automatic place_set_round(string where, int first, int count, int sets);
+    for (int index = first; index < first + count; index++) begin
+      for (int set = 0; set < sets; set++) predict_block(0, 0, set_column(set, index), set_row(set));
+      drain_requests(where);
+    end
+  endtask
+
+  // Lookups of block `index` in every set, back to back.
+  task automatic expect_set_hits(int sets, int indexes[$], int expected[$]);
+    foreach (indexes[i]) begin
+      for (int set = 0; set < sets; set++) push_demand(set_block(set, indexes[i]), expected[i]);
+    end
+    wait_ports_idle();
+  endtask
+
+  task automatic directed_victim_order();
+    string where;
+    where = "victim order";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    place_set_round(where, 0, 6, 64);
+    expect_set_hits(64, '{0, 1, 2, 3, 4, 5}, '{EXPECT_MISS, EXPECT_MISS, EXPECT_HIT, EXPECT_HIT, EXPECT_HIT,
+                                              EXPECT_HIT});
+
+    // staged blocks are found by the prefetch-copy lookup once they leave the recent issues
+    request_log.delete();
+    for (int index = 2; index < 6; index++) begin
+      for (int set = 0; set < 64; set++) predict_block(0, 0, set_column(set, index), set_row(set));
+    end
+    for (int set = 0; set < 64; set++) predict_block(0, 0, set_column(set, 0), set_row(set));
+    drain_requests(where);
+    for (int set = 0; set < 64; set++) begin
+      if (times_requested(set_block(set, 0)) != 1) begin
+        fail($sformatf("%s: evicted block %08h requested %0d times when predicted again", where, set_block(set, 0),
+                       times_requested(set_block(set, 0))));
+      end
+    end
+    if (request_log.size() != 64) begin
+      fail($sformatf("%s: %0d requests when four staged blocks and one evicted block of each set are predicted again",
+                     where, request_log.size()));
+    end
+    expect_set_hits(64, '{0, 1, 2, 3, 4, 5}, '{EXPECT_HIT, EXPECT_MISS, EXPECT_MISS, EXPECT_HIT, EXPECT_HIT,
+                                              EXPECT_HIT});
+    check_counters(where);
+
+    // after a core reset the first eviction takes way 0 again
+    fresh_start({where, " after a core reset"});
+    forget_stream_keys();
+    place_set_round(where, 0, 5, 64);
+    expect_set_hits(64, '{0, 1, 2, 3, 4}, '{EXPECT_MISS, EXPECT_HIT, EXPECT_HIT, EXPECT_HIT, EXPECT_HIT});
+    check_counters(where);
+  endtask
+
+  // DIRECTED: RECENT ISSUES AFTER AN ALL-PENDING DROP
+  // A block dropped at F3 for a set with every way PENDING leaves the recent-issue compare. With
+  // seven new blocks in each round the dropped block meets every CAM entry.
+  task automatic directed_recent_after_pending_drop();
+    string       where;
+    logic [31:0] dropped;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    int          set;
+    where = "recent issues after an all-pending drop";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int round = 0; round < 16; round++) begin
+      set = (round % 8) + 2 * 8 * (round / 8);
+      dropped = set_block(set, 4);
+      read_register(REG_CNT_DROPPED, dropped_before);
+      l2.hold_fills = 1;
+      request_log.delete();
+      for (int index = 0; index < 5; index++) predict_block(0, 0, set_column(set, index), set_row(set));
+      predict_block(0, 0, set_column(set, 0), set_row(set) + 4);
+      settle(40);
+      read_register(REG_CNT_DROPPED, dropped_after);
+      if (dropped_after != dropped_before + 1 || times_requested(dropped) != 0) begin
+        fail($sformatf("%s, round %0d: %0d drops, block %08h requested %0d times with four ways pending", where,
+                       round, dropped_after - dropped_before, dropped, times_requested(dropped)));
+      end
+      l2.hold_fills = 0;
+      drain_requests(where);
+      predict_block(0, 0, set_column(set, 4), set_row(set));
+      drain_requests(where);
+      if (times_requested(dropped) != 1) begin
+        fail($sformatf("%s, round %0d: dropped block %08h requested %0d times when predicted again", where, round,
+                       dropped, times_requested(dropped)));
+      end
+    end
+    check_counters(where);
+  endtask
+
+  // DIRECTED: ISSUE ORDER AFTER CANCELS
+  // Waiting slots are cancelled and taken again by newer blocks while l2_req_ready is low; the
+  // requests then leave in allocation order.
+  task automatic directed_issue_order(string where, int cancelled[$], int extra);
+    logic [31:0] allocated[$];
+    logic [31:0] expected[$];
+    logic [31:0] status;
+    bit          gone;
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    l2.hold_ready = 1;
+    for (int i = 0; i < 30; i++) begin
+      allocated.push_back(address_of(0, 0, 8 + i % 8, 8 + i / 8));
+      predict_block(0, 0, 8 + i % 8, 8 + i / 8);
+    end
+    settle(40);
+    foreach (cancelled[j]) demand_check(allocated[cancelled[j]], EXPECT_MISS);
+    tick(8);
+    for (int i = 30; i < 30 + extra; i++) begin
+      allocated.push_back(address_of(0, 0, 8 + i % 8, 8 + i / 8));
+      predict_block(0, 0, 8 + i % 8, 8 + i / 8);
+    end
+    settle(40);
+    read_register(REG_STATUS, status);
+    if (live_slots_of(status) != 30 - cancelled.size() + extra) begin
+      fail($sformatf("%s: %0d live slots, expected %0d", where, live_slots_of(status),
+                     30 - cancelled.size() + extra));
+    end
+    l2.hold_ready = 0;
+    drain_requests(where);
+    foreach (allocated[i]) begin
+      gone = 0;
+      foreach (cancelled[j]) begin
+        if (cancelled[j] == i) gone = 1;
+      end
+      if (!gone) expected.push_back(allocated[i]);
+    end
+    if (request_log.size() != expected.size()) begin
+      fail($sformatf("%s: %0d requests, expected %0d", where, request_log.size(), expected.size()));
+    end
+    for (int i = 0; i < request_log.size() && i < expected.size(); i++) begin
+      if (request_log[i].address != expected[i]) begin
+        fail($sformatf("%s: request %0d is block %08h, allocation order gives %08h", where, i,
+                       request_log[i].address, expected[i]));
+      end
+    end
+    check_counters(where);
+  endtask
+
+  // DIRECTED: FOOTPRINT STEPS
+  // One stream whose quads carry major vectors on the step thresholds (|mv| = 2|mu| and one
+  // beyond), in every sign and on both axes; the lanes show each step.
+  task automatic directed_footprint_steps();
+    string where;
+    int    key;
+    int    x;
+    int    serial;
+    int    size;
+    int    along;
+    int    across;
+    int    major_u;
+    int    major_v;
+    int    magnitudes[3];
+    where = "footprint steps";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    magnitudes = '{1088, 21845, 32767};
+    key = fresh_key(0);
+    x = 4;
+    serial = 0;
+    for (int i = 0; i < 12; i++) begin
+      push_quad(make_quad(key, serial++, 0, 0, x++, 40, ONE, 0, 0, ONE));
+      push_quad_idle(6);
+    end
+    foreach (magnitudes[m]) begin
+      size = magnitudes[m];
+      for (int axis = 0; axis < 2; axis++) begin
+        for (int relation = 0; relation < 4; relation++) begin
+          case (relation)
+            0: begin along = size;         across = 2 * size;     end
+            1: begin along = 2 * size;     across = size;         end
+            2: begin along = size;         across = 2 * size + 1; end
+            default: begin along = 2 * size + 1; across = size;   end
+          endcase
+          for (int signs = 0; signs < 4; signs++) begin
+            major_u = signs[0] ? -along : along;
+            major_v = signs[1] ? -across : across;
+            if (axis == 0) begin
+              push_quad(make_quad(key, serial++, 0, 0, x++, 40, major_u, major_v, 0, 64));
+            end else begin
+              push_quad(make_quad(key, serial++, 0, 0, x++, 40, 64, 0, major_u, major_v));
+            end
+            push_quad_idle(6);
+          end
+        end
+      end
+    end
+    drain_requests(where);
+    expect_predictions_fetched(where);
+    check_counters(where);
+  endtask
+
+  // DIRECTED: DEEP LEVELS
+  // Short streams on every level of three large textures, so the mip offset of each lane sums the
+  // terms of all levels above.
+  task automatic directed_deep_levels();
+    string where;
+    int    key;
+    where = "deep levels";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    set_descriptor(7, 32'h0050_0000, 15, 0, 15, 1);
+    set_descriptor(8, 32'h0123_4000, 12, 12, 15, 1);
+    set_descriptor(9, 32'h0700_0040, 9, 13, 15, 1);
+    for (int desc = 7; desc <= 9; desc++) begin
+      for (int level = 1; level <= 15; level++) begin
+        key = fresh_key(desc);
+        for (int i = 0; i < 5; i++) begin
+          push_quad(make_quad(key, i, desc, level, i, 0, 4 * ONE, 0, 0, ONE));
+        end
+        push_quad_idle(4);
+      end
+    end
+    drain_requests(where);
+    expect_predictions_fetched(where);
+    check_counters(where);
+  endtask
+
+  // DIRECTED: STARVED FILL
+  // A fill arrives while lookups hit in every cycle; dmd_req_ready drops for one cycle after the
+  // fill has lost 8 bank cycles, and the fill then drains.
+  task automatic directed_starved_fill();
+    string       where;
+    logic [31:0] staged[$];
+    int          fills_before;
+    int          credits_at_fill;
+    int          low_cycles;
+    longint      fill_seen;
+    longint      drained;
+    where = "starved fill";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int i = 0; i < 8; i++) begin
+      staged.push_back(address_of(0, 0, 16 + i, 4));
+      predict_block(0, 0, 16 + i, 4);
+    end
+    drain_requests(where);
+    foreach (staged[i]) demand_check(staged[i], EXPECT_HIT);
+
+    l2.latency_min = 30;
+    l2.latency_max = 30;
+    fills_before = l2.fills_total;
+    predict_block(0, 0, 20, 13);
+    fill_seen = -1;
+    drained = -1;
+    low_cycles = 0;
+    for (int i = 0; i < 400 && drained < 0; i++) begin
+      if (demand_queue.size() < 2) push_demand(staged[i % staged.size()], EXPECT_HIT);
+      tick();
+      if (fill_seen >= 0 && !dmd_req_ready) low_cycles++;
+      if (fill_seen < 0 && l2_fill_valid) begin
+        fill_seen = cycle;
+        credits_at_fill = credits_since_reset;
+      end else if (fill_seen >= 0 && credits_since_reset != credits_at_fill) begin
+        drained = cycle;
+      end
+    end
+    wait_ports_idle();
+    l2.latency_min = 2;
+    l2.latency_max = 8;
+    $display("FIGURE starved_fill_credit_cycles %0d", drained - fill_seen);
+    if (fill_seen < 0 || drained < 0 || drained - fill_seen > 18) begin
+      fail($sformatf("%s: fill at cycle %0d under a hit in every cycle returned its credit at cycle %0d", where,
+                     fill_seen, drained));
+    end
+    if (low_cycles != 1) begin
+      fail($sformatf("%s: dmd_req_ready low for %0d cycles while one fill starved", where, low_cycles));
+    end
+    drain_requests(where);
+    check_counters(where);
+  endtask
+
+  task automatic run_directed();
+    power_up();
+    configure_standard();
+    l2.latency_min = 2;
+    l2.latency_max = 8;
+    directed_recent_after_cancel();
+    directed_recent_after_drop();
+    directed_victim_order();
+    directed_recent_after_pending_drop();
+    directed_issue_order("issue order after cancels", '{6, 27, 28}, 2);
+    directed_issue_order("issue order after scattered cancels", '{3, 12, 13, 20, 29}, 5);
+    directed_footprint_steps();
+    directed_deep_levels();
+    directed_starved_fill();
+    quiesce("directed");
+    check_idle_status("directed");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  // B1: an invalidate lands in each cycle around the allocation of B, whose slot waits behind a
+  // held request while A is staged in the same set. B is predicted again afterwards; A must miss
+  // and B must hit with its own data.
+  task automatic murphi_invalidate_sweep();
+    string       where;
+    logic [31:0] staged;
+    logic [31:0] waiting;
+    logic [31:0] held;
+    int          column;
+    int          row;
+    where = "B1 invalidate around an allocation";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int delay = 0; delay < 26; delay++) begin
+      column = delay % 8;
+      row = delay / 8;
+      staged = address_of(0, 0, 8 + column, row);
+      waiting = address_of(0, 0, 16 + column, row);
+      held = address_of(0, 0, 8 + (column + 1) % 8, 4 + row);
+      request_log.delete();
+      predict_block(0, 0, 8 + column, row);
+      drain_requests(where);
+      demand_check(staged, EXPECT_HIT);
+      l2.hold_ready = 1;
+      predict_block(0, 0, 8 + (column + 1) % 8, 4 + row);
+      settle(20);
+      fork
+        invalidate_now();
+        begin
+          tick(delay);
+          predict_block(0, 0, 16 + column, row);
+        end
+      join
+      settle(40);
+      predict_block(0, 0, 16 + column, row);
+      settle(40);
+      l2.hold_ready = 0;
+      drain_requests(where);
+      wait_invalidate_done(where);
+      if (times_requested(waiting) != 1 || times_requested(held) != 1) begin
+        fail($sformatf("%s, delay %0d: block %08h requested %0d times and the held %08h %0d times", where, delay,
+                       waiting, times_requested(waiting), held, times_requested(held)));
+      end
+      demand_check(staged, EXPECT_MISS);
+      demand_check(waiting, EXPECT_HIT);
+      demand_check(held, EXPECT_MISS);
+    end
+    check_counters(where);
+  endtask
+
+  // B2: the redirect of a stream meets each stage of its last candidates, F3 included.
+  task automatic murphi_redirect_sweep();
+    string where;
+    int    key;
+    where = "B2 redirect against an allocation";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int gap = 0; gap < 16; gap++) begin
+      key = fresh_key(1);
+      for (int i = 0; i < 6; i++) push_quad(make_quad(key, i, 1, 0, 4 + i, 2 * gap, ONE, 0, 0, ONE));
+      push_quad_idle(gap);
+      push_quad(make_quad(key, 6, 1, 0, 100, 2 * gap, ONE, 0, 0, ONE));
+      settle(30);
+    end
+    drain_requests(where);
+    if (model.redirects != 16) begin
+      fail($sformatf("%s: the bench model counts %0d redirects, expected 16", where, model.redirects));
+    end
+    check_counters(where);
+  endtask
+
+  // B3: two redirects of one stream five quads apart while candidates of the first trend are in
+  // flight. No block of an old trend may be requested after the redirect.
+  task automatic murphi_epoch_wrap();
+    string where;
+    int    key;
+    where = "B3 two redirects in a candidate's life";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int gap = 0; gap < 6; gap++) begin
+      key = fresh_key(1);
+      for (int i = 0; i < 8; i++) push_quad(make_quad(key, i, 1, 0, 4 + i, 4 * gap, ONE, 0, 0, ONE));
+      push_quad_idle(gap);
+      for (int i = 0; i < 5; i++) push_quad(make_quad(key, 8 + i, 1, 0, 60 + i, 4 * gap, ONE, 0, 0, ONE));
+      push_quad(make_quad(key, 13, 1, 0, 200, 4 * gap, ONE, 0, 0, ONE));
+      settle(40);
+    end
+    drain_requests(where);
+    check_counters(where);
+  endtask
+
+  // B4: two blocks of one set reach F2 and F3 back to back while the set has one INVALID way.
+  task automatic murphi_set_pair();
+    string where;
+    int    first_key;
+    int    second_key;
+    where = "B4 two blocks of a set with one free way";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    place_set_round(where, 0, 3, 1);
+    first_key = fresh_key(0);
+    second_key = fresh_key(0);
+    for (int i = 0; i < 5; i++) begin
+      push_quad(make_quad(first_key, i, 0, 0, set_column(0, 3) - 6 + i, set_row(0), ONE, 0, 0, ONE));
+      push_quad(make_quad(second_key, i, 0, 0, set_column(0, 4) - 6 + i, set_row(0), ONE, 0, 0, ONE));
+    end
+    drain_requests(where);
+    expect_set_hits(1, '{0, 1, 2, 3, 4}, '{EXPECT_MISS, EXPECT_HIT, EXPECT_HIT, EXPECT_HIT, EXPECT_HIT});
+    check_counters(where);
+  endtask
+
+  // B5 and B9: candidates of new blocks in every cycle while a lookup is offered in every cycle.
+  // Allocations run at one every two cycles, each demand-copy tag write takes a cycle in which
+  // dmd_req_ready is low, and both tag copies hold every allocated block.
+  task automatic burst_quads(int key, int gap);
+    for (int i = 0; i < 28; i++) begin
+      push_quad(make_quad(key, i, 0, 0, i, 8, 0, 4 * ONE, ONE, 0));
+      if (gap > 0) push_quad_idle(gap);
+    end
+  endtask
+
+  task automatic murphi_allocation_burst();
+    string       where;
+    logic [31:0] staged[$];
+    logic [31:0] fetched[$];
+    bit          burst_blocks[logic [31:0]];
+    bit          found;
+    logic [31:0] allocs_before;
+    logic [31:0] allocs_after;
+    int          fills_before;
+    int          low_cycles;
+    int          window;
+    int          allocations;
+    real         rate;
+    where = "B5 and B9 allocation burst under lookups";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    for (int i = 0; i < 8; i++) begin
+      staged.push_back(address_of(0, 0, 16 + i, 4));
+      predict_block(0, 0, 16 + i, 4);
+    end
+    drain_requests(where);
+    foreach (staged[i]) demand_check(staged[i], EXPECT_HIT);
+    model.predicted_block.delete();
+    request_log.delete();
+
+    read_register(REG_CNT_ALLOCS, allocs_before);
+    fills_before = l2.fills_total;
+    burst_quads(fresh_key(0), 0);
+    low_cycles = 0;
+    window = 0;
+    while (quad_queue.size() > 0 || quad_valid || window < 120) begin
+      if (demand_queue.size() < 2) push_demand(staged[window % staged.size()], EXPECT_HIT);
+      tick();
+      window++;
+      if (!dmd_req_ready) low_cycles++;
+    end
+    wait_ports_idle();
+    read_register(REG_CNT_ALLOCS, allocs_after);
+    allocations = int'(allocs_after - allocs_before);
+    rate = ratio(request_log.size() - 1, request_log[request_log.size() - 1].cycle - request_log[0].cycle);
+    $display("FIGURE burst_allocations %0d", allocations);
+    $display("FIGURE burst_allocations_per_cycle %.3f", rate);
+    $display("FIGURE burst_ready_low_cycles %0d", low_cycles);
+    if (allocations < 12 || rate < 0.45 || rate > 0.55) begin
+      fail($sformatf("%s: %0d allocations at %.3f a cycle, expected one every two cycles", where, allocations, rate));
+    end
+    if (low_cycles < allocations || low_cycles > 2 * allocations + (l2.fills_total - fills_before) + 2) begin
+      fail($sformatf("%s: dmd_req_ready low for %0d cycles with %0d allocations", where, low_cycles, allocations));
+    end
+    drain_requests(where);
+    burst_blocks = model.predicted_block;
+    foreach (request_log[i]) fetched.push_back(request_log[i].address);
+    foreach (fetched[i]) demand_check(fetched[i], EXPECT_HIT);
+
+    // the same path again, slowly, after sixteen other blocks: only the blocks dropped in the
+    // burst are fetched
+    for (int i = 0; i < 16; i++) predict_block(0, 0, 8 + i, 20);
+    drain_requests(where);
+    request_log.delete();
+    burst_quads(fresh_key(0), 8);
+    drain_requests(where);
+    foreach (burst_blocks[block]) begin
+      found = 0;
+      foreach (fetched[j]) begin
+        if (fetched[j] == block) found = 1;
+      end
+      if (found && times_requested(block) != 0) begin
+        fail($sformatf("%s: staged block %08h fetched again", where, block));
+      end else if (!found && times_requested(block) != 1) begin
+        fail($sformatf("%s: block %08h, dropped in the burst, requested %0d times on the second pass", where,
+                       block, times_requested(block)));
+      end
+    end
+    if (request_log.size() != burst_blocks.size() - fetched.size()) begin
+      fail($sformatf("%s: %0d requests on the second pass for %0d blocks dropped in the burst", where,
+                     request_log.size(), burst_blocks.size() - fetched.size()));
+    end
+    check_counters(where);
+  endtask
+
+  // B6: a request held by l2_req_ready low meets a miss on its block and a redirect of its
+  // stream; its slot stays SENT and its fill lands in its own line.
+  task automatic murphi_held_request();
+    string       where;
+    int          key;
+    logic [31:0] blocks[$];
+    logic [31:0] status;
+    logic [31:0] cancels_before;
+    logic [31:0] cancels_after;
+    where = "B6 held request against a miss and a redirect";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    l2.hold_ready = 1;
+    key = fresh_key(0);
+    predict_block_with_key(key, 0, 0, 8, 16, 0);
+    for (int i = 0; i < 6; i++) blocks.push_back(address_of(0, 0, 8 + i, 16));
+    predict_block(0, 0, 9, 16);
+    predict_block(0, 0, 10, 16);
+    settle(30);
+    read_register(REG_CNT_CANCELS, cancels_before);
+    demand_check(blocks[0], EXPECT_MISS);
+    push_quad(make_quad(key, 5, 0, 0, 100, 16, ONE, 0, 0, ONE));
+    settle(30);
+    read_register(REG_STATUS, status);
+    read_register(REG_CNT_CANCELS, cancels_after);
+    if (cancels_after != cancels_before) begin
+      fail($sformatf("%s: %0d cancels after a miss and a redirect on the held request", where,
+                     cancels_after - cancels_before));
+    end
+    if (live_slots_of(status) != 3) begin
+      fail($sformatf("%s: %0d live slots after a miss and a redirect on the held request", where,
+                     live_slots_of(status)));
+    end
+    for (int i = 3; i < 6; i++) predict_block(0, 0, 8 + i, 16);
+    settle(30);
+    l2.hold_ready = 0;
+    drain_requests(where);
+    foreach (blocks[i]) begin
+      if (times_requested(blocks[i]) != 1) begin
+        fail($sformatf("%s: block %08h requested %0d times", where, blocks[i], times_requested(blocks[i])));
+      end
+      demand_check(blocks[i], EXPECT_HIT);
+    end
+    check_counters(where);
+  endtask
+
+  // B7: a core reset while L2 holds taken requests and fills sit in the block.
+  task automatic murphi_reset_with_fills();
+    string       where;
+    logic [31:0] blocks[$];
+    where = "B7 core reset with fills outstanding";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    l2.hold_fills = 1;
+    l2.in_order = 1;
+    for (int i = 0; i < 8; i++) predict_block(0, 0, 8 + i, 24);
+    settle(40);
+    if (l2.outstanding != 8) begin
+      fail($sformatf("%s: %0d requests outstanding at L2, expected 8", where, l2.outstanding));
+    end
+    l2.hold_fills = 0;
+    tick(3);
+    $display("NOTE %s: reset with %0d requests and %0d credits at L2", where, l2.outstanding, l2.credits);
+    core_reset_pulse(0.06);
+    l2.in_order = 0;
+    tick(8);
+    configure_standard();
+    request_log.delete();
+    forget_stream_keys();
+    for (int i = 0; i < 4; i++) begin
+      blocks.push_back(address_of(0, 0, 8 + 2 * i, 24));
+      predict_block(0, 0, 8 + 2 * i, 24);
+    end
+    drain_requests(where);
+    foreach (blocks[i]) demand_check(blocks[i], EXPECT_HIT);
+    check_idle_status(where);
+    check_counters(where);
+  endtask
+
+  // B8: an invalidate while a slot is SENT and its fill is held; INV_BUSY stays up until that fill
+  // has drained, its way stays PENDING, and the fill is discarded.
+  task automatic murphi_invalidate_sent();
+    string       where;
+    logic [31:0] sent;
+    logic [31:0] other;
+    logic [31:0] status;
+    where = "B8 invalidate with a sent request";
+    $display("STEP %0t %s", $time, where);
+    fresh_start(where);
+    forget_stream_keys();
+    sent = address_of(0, 0, 9, 20);
+    other = address_of(0, 0, 17, 20);
+    l2.hold_fills = 1;
+    predict_block(0, 0, 9, 20);
+    settle(30);
+    invalidate_now();
+    for (int i = 0; i < 3; i++) begin
+      read_register(REG_STATUS, status);
+      if (!status[0] || live_slots_of(status) != 1) begin
+        fail($sformatf("%s: STATUS %08h while the discarded fill is held", where, status));
+      end
+      tick(20);
+    end
+    predict_block(0, 0, 17, 20);
+    settle(30);
+    read_register(REG_STATUS, status);
+    if (!status[0] || live_slots_of(status) != 2) begin
+      fail($sformatf("%s: STATUS %08h after a second allocation in the set", where, status));
+    end
+    l2.hold_fills = 0;
+    drain_requests(where);
+    wait_invalidate_done(where);
+    demand_check(sent, EXPECT_MISS);
+    demand_check(other, EXPECT_HIT);
+    predict_block(0, 0, 9, 20);
+    drain_requests(where);
+    demand_check(sent, EXPECT_HIT);
+    if (times_requested(sent) != 2) begin
+      fail($sformatf("%s: block %08h requested %0d times, expected before and after the invalidate", where, sent,
+                     times_requested(sent)));
+    end
+    check_counters(where);
+  endtask
+
+  task automatic run_murphi();
+    power_up();
+    configure_standard();
+    l2.latency_min = 2;
+    l2.latency_max = 8;
+    murphi_invalidate_sweep();
+    murphi_redirect_sweep();
+    murphi_set_pair();
+    murphi_allocation_burst();
+    murphi_held_request();
+    murphi_reset_with_fills();
+    murphi_invalidate_sent();
+    quiesce("murphi");
+    check_idle_status("murphi");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic run_epoch_wrap();
+    power_up();
+    configure_standard();
+    l2.latency_min = 2;
+    l2.latency_max = 8;
+    murphi_epoch_wrap();
+    quiesce("epoch_wrap");
     $display("FIGURE cycles %0d", cycle);
   endtask
 

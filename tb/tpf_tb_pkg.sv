@@ -114,6 +114,26 @@ package tpf_tb_pkg;
     return word;
   endfunction
 
+  // A class method is kept as one function by the simulator, where a plain function would be
+  // copied into every loop of the directed cases.
+  class quad_builder;
+    static function logic [159:0] build(int key, int serial, int desc, int lod, int x, int y, int dudx,
+                                        int dvdx, int dudy, int dvdy);
+      quad_t quad;
+      quad.key = key;
+      quad.serial = serial;
+      quad.desc = desc;
+      quad.lod = lod;
+      quad.block_x = x;
+      quad.block_y = y;
+      quad.dudx = dudx;
+      quad.dvdx = dvdx;
+      quad.dudy = dudy;
+      quad.dvdy = dvdy;
+      return pack_quad(quad);
+    endfunction
+  endclass
+
   // Derivatives in 10.8 for a footprint direction
   localparam int ONE = 256;
 
