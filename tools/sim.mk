@@ -16,11 +16,14 @@ SIM_RUNS ?= +test=workload;+test=confidence;\
   +test=reset_core +seed=1 +apb_phase_ns=3.217 +verilator+rand+reset+2 +verilator+seed+11;\
   +test=reset_apb +seed=2 +apb_phase_ns=7.771 +verilator+rand+reset+2 +verilator+seed+23;\
   +test=reset_both +seed=3 +apb_phase_ns=5.393 +verilator+rand+reset+2 +verilator+seed+37;\
-  +test=dr_cases;+test=invalidate;+test=case +case=$(SIM_CASES)
+  +test=dr_cases;+test=invalidate;+test=case +case=$(SIM_CASES);+test=directed;+test=murphi;+test=epoch_wrap
+
+# Runs of open items (tb/pending); they fail until the item is closed and are not part of sign-off.
+SIM_PENDING_RUNS ?=
 
 SIM_BINARY = $(SIM_BUILD)/verilator/tpf_tb
 
-.PHONY: bench bench-build xcheck
+.PHONY: bench bench-pending bench-build xcheck
 
 # BENCH IN VERILATOR
 $(SIM_BINARY): $(SIM_FILES)
@@ -32,9 +35,14 @@ $(SIM_BINARY): $(SIM_FILES)
 bench-build: $(SIM_BINARY)
 
 # Each run passes when its last line is BENCH PASS; the runs go one after another from the root.
-bench: $(SIM_BINARY)
-	@cd $(SIM_ROOT) && status=0 && number=0 && runs='$(SIM_RUNS)' && IFS=';' && for run in $$runs; do \
-	  IFS=' '; number=$$((number + 1)); log=$(SIM_BUILD)/run$$number.log; \
+bench: SIM_LIST = $(SIM_RUNS)
+bench: SIM_LOG = run
+bench-pending: SIM_LIST = $(SIM_PENDING_RUNS)
+bench-pending: SIM_LOG = pending
+
+bench bench-pending: $(SIM_BINARY)
+	@cd $(SIM_ROOT) && status=0 && number=0 && runs='$(SIM_LIST)' && IFS=';' && for run in $$runs; do \
+	  IFS=' '; number=$$((number + 1)); log=$(SIM_BUILD)/$(SIM_LOG)$$number.log; \
 	  start=$$(date +%s.%N); \
 	  $(SIM_BINARY) $$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
