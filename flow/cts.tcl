@@ -89,10 +89,10 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input_net
-  set input_net [odb::dbNet_create $block clock_trunk_$stage]
+  set input_net [odb::dbNet_create $block clock_trunk_net_$stage]
   $input_net setSigType CLOCK
   [$buffer findITerm Y] connect $input_net
-  lappend trunk_nets clock_trunk_$stage
+  lappend trunk_nets clock_trunk_net_$stage
 }
 foreach iterm $loads {
   $iterm disconnect
@@ -174,7 +174,7 @@ foreach iterm $macro_clock_pins {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block clkbuf_macro_$macro_index]
+  set net [odb::dbNet_create $block clknet_macro_$macro_index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
@@ -208,7 +208,7 @@ set ungated_mean [mean [dict get $arrivals ungated]]
 puts [format "leaf arrival: gated %.1f ps, ungated %.1f ps" $gated_mean $ungated_mean]
 if {$gated_mean - $ungated_mean > $leaf_pad_margin} {
   foreach name [dict keys $ungated_nets] {
-    insert_buffer -net [get_nets $name] -buffer_cell $leaf_pad_buffer -buffer_name leaf_pad -net_name leaf_pad
+    insert_buffer -net [get_nets $name] -buffer_cell $leaf_pad_buffer -buffer_name leaf_pad -net_name leaf_pad_net
   }
   puts "padded [dict size $ungated_nets] ungated leaf nets with $leaf_pad_buffer"
 }

@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 
 # TRUNK LAYERS
-foreach net [get_nets {core_clk clock_trunk_*}] {
+foreach net [get_nets {core_clk clock_trunk_net_*}] {
   set_net_routing -layers $trunk_layers $net
 }
 
