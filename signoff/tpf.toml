@@ -43,3 +43,15 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["quad_data[0]", "quad_data[1]", "quad_data[2]", "quad_data[3]", "quad_data[4]", "quad_data[5]", "quad_data[6]", "quad_data[7]", "quad_data[20]", "quad_data[21]", "quad_data[22]", "quad_data[23]", "quad_data[24]", "quad_data[25]", "quad_data[26]", "quad_data[27]", "quad_data[28]", "quad_data[29]", "quad_data[48]", "quad_data[49]", "quad_data[50]", "quad_data[51]", "quad_data[52]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[56]", "quad_data[57]", "quad_data[148]", "quad_data[149]", "quad_data[150]", "quad_data[151]"]
+reason = "quad fields that the prefetcher does not use: the sequence number, the texel fractions and the texel bits below one block of U and V, and the LOD fraction"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
