@@ -2,10 +2,13 @@ include = "signoff/tpf.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/tpf.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -55,3 +58,48 @@ reason = "quad fields that the prefetcher does not use: the sequence number, the
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stable"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.meta", "u_apb_reset_sync.stable"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset ports bypass the synchronizers, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.cfg_req", "u_regs.cfg_ack", "u_regs.core_alive"]
+reason = "the request and acknowledge levels of the four-phase APB handshake, and the core's out-of-reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.cfg_addr", "u_apb_bridge.cfg_wdata", "u_apb_bridge.cfg_write"]
+reason = "held stable from before the request rises until the acknowledge has been seen; the core reads them only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_rdata", "u_regs.cfg_err"]
+reason = "held from the acknowledge until the request falls; the bridge loads them only when its acknowledge synchronizer rises"
+
+# Synthesis maps the shift-mode bypass of the core reset synchronizer to an OA222 whose consensus term carries
+# core_rst_n, so the search finds the raw reset at the synchronous resets. The term is logically closed while
+# scan_mode is 0, so in this mode the reset acts only through the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "reaches the synchronous resets only through the consensus term of the shift-mode bypass, which scan_mode = 0 closes"
