@@ -20,7 +20,16 @@ set clock_net [[$block findBTerm core_clk] getNet]
 
 # MODE PORT TREES
 # Every mode holds these ports by case analysis, so timing repair sees no slew on their buffer trees and would
-# shrink the buffers to delay cells. The trees are kept as placement built them.
+# shrink the buffers to delay cells. Their slew is repaired once with the case analysis lifted and a margin for
+# the routed wires, and the trees are then kept as they are.
+foreach port $mode_ports {
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $mode_tree_slew_margin
+foreach port $mode_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 foreach port $mode_ports {
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {

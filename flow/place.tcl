@@ -24,9 +24,17 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoid
 global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
+# Every mode holds the mode ports by case analysis, which hides the slew of their buffer trees from repair, so the
+# case analysis is lifted while the design is repaired.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+foreach port $mode_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach port $mode_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # DETAILED PLACEMENT
 detailed_placement

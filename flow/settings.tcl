@@ -70,6 +70,7 @@ set async_flop_count 4
 set sync_first_stage_pattern {*_sync?meta*}
 set scan_enable_port scan_en
 set mode_ports {scan_en scan_mode}   ;# held by case analysis in every mode
+set mode_tree_slew_margin 30          ;# percent, for the routed wires of the mode port trees
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chain_count 32
