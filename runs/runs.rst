@@ -24,4 +24,6 @@ signoff-1  final             +41.8    0      +9.9      0            0           
 signoff-1  final             +71.0    0      +10.3     0            0           14,281    scan_en tree kept, sign-off passes
 signoff-1  final             +32.4    0      +6.3      0            0           14,448    flops LVT, one slew over after hold
 signoff-1  final             +79.6    0      +7.2      0            0           14,492    sign-off: +91.3 setup, +8.6 hold, passes
+signoff-2  final             +40.1    0      +7.9      0            0           14,532    full sign-off; IR drop and mode-tree slew fail
+signoff-3  final             +46.0    0      +1.2      0            0           \-        mode-port trees repaired; electrical passes
 =========  ================  =======  =====  ========  ===========  ==========  ========  =========================================
