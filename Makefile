@@ -22,8 +22,11 @@ bench-signoff:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-signoff: finish
-	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+# The sign-off command and our own checks both run, and either failing fails the target.
+signoff: finish views
+	signoff run $(SIGNOFF_CFG) -j $(THREADS); verdict=$$?; \
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v; own=$$?; \
+	test $$verdict -eq 0 && test $$own -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -39,6 +39,12 @@ set row_height [microns [$site_lib getHeight]]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, so the core keeps those figures whatever the netlist's area.
+if {[info exists frozen_core]} {
+  puts [format "outline: computed core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.0f um2, %.1f%% full, %.3f:1), die %.3f x %.3f um" \

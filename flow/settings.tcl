@@ -13,6 +13,7 @@ set ground_net VSS
 set core_utilization 0.52
 set core_aspect 1.25                  ;# width over height
 set core_margin 1.08                  ;# die edge to core, four rows
+set frozen_core {176.094 140.670}     ;# core width and height in um, fixed at RTL freeze
 set bank_master fakeram_256x128
 set tag_master fakeram7_64x28
 set table_master fakeregfile_128x64
