@@ -39,7 +39,7 @@ typical-only Liberty. The views of the tile derate the macros by 10%.
 Outline and macros
 ==================
 
-The outline is a rectangle 1.25 times as wide as tall, fixed at RTL freeze.
+The outline is a rectangle 1.25 times as wide as tall, fixed at RTL freeze with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +48,13 @@ The outline is a rectangle 1.25 times as wide as tall, fixed at RTL freeze.
    * - Item
      - Value
    * - Core width x height
-     - from the first run (estimate 178 x 142 um)
+     - 176.094 x 140.670 um
    * - Core area
-     - from the first run (estimate 25,200 um2)
+     - 24,771 um2
    * - Die width x height
-     - from the first run
+     - 178.254 x 142.830 um (25,460 um2)
    * - Utilization
-     - 52% at the start, from the first run after placement
+     - 52.0% at the floorplan, 59% after routing (run signoff-2)
 
 The tile holds 13 macros: four ``fakeram_256x128`` data banks, eight ``fakeram7_64x28`` tag
 macros and one ``fakeregfile_128x64`` stream table. They lie inside the outline and need
