@@ -1,0 +1,37 @@
+name,figure,value
+tpf,bench_allocations_per_cycle,0.438
+tpf,bench_apb_access_pclk_cycles,6
+tpf,bench_bank_bytes_per_cycle,63.97
+tpf,bench_burst_allocations,16
+tpf,bench_burst_allocations_per_cycle,0.517
+tpf,bench_burst_ready_low_cycles,21
+tpf,bench_cycles,7031
+tpf,bench_demand_responses,1717
+tpf,bench_demands_per_cycle,0.562
+tpf,bench_dr2_candidates_per_allocation,5.4
+tpf,bench_dr2_steady_allocations,80
+tpf,bench_fill_burst_fills_per_cycle,1
+tpf,bench_fills_per_cycle,0.437
+tpf,bench_hit_latency_max,5
+tpf,bench_hits_per_cycle,0.562
+tpf,bench_l2_issues_per_cycle,0.438
+tpf,bench_predictions_per_cycle,1.35
+tpf,bench_quads_per_cycle,1
+tpf,bench_queue_full_blocks,72
+tpf,bench_starved_fill_credit_cycles,16
+tpf,bench_starved_fill_cycles,8
+tpf,bench_window_end_ns,4021.6
+tpf,bench_window_start_ns,1798.2
+tpf,cell_area_um2,7934.14
+tpf,core_area_um2,24771.1
+tpf,die_area_um2,25460
+tpf,excepted_endpoints,8892
+tpf,exceptions,16
+tpf,hold_slack_ns,0.002807
+tpf,max_delays_ns,11.1111
+tpf,period_ns,1.1111
+tpf,power_mw,77.5916
+tpf,setup_slack_ns,0.054074
+tpf,synth_cells,39627
+tpf,timed_endpoints,48565
+tpf,wire_length_um,378294
