@@ -33,3 +33,13 @@ synthesized cells        39,627
 =======================  ==============
 
 The slack, power and drop figures rest on the SRAMs' typical-only views and are estimates.
+
+signoff-5
+---------
+
+With ``runs/signoff.csv`` committed, ``make signoff`` ran again from a fresh clone (12 threads, 22 minutes)::
+
+   SIGNOFF OPEN tpf (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels,
+   faults
+
+The own checks passed as in signoff-4. The figures equal those of signoff-4, and the record check passed.
