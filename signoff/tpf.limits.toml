@@ -72,3 +72,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_bank_bytes_per_cycle"
 min = 60.8
+
+# OUTLINE
+# Fixed at RTL freeze: die 178.254 x 142.830 um (core 176.094 x 140.670 um at 52% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+min = 25400
+max = 25470
