@@ -2,6 +2,7 @@
   "top": "tpf",
   "files": [
     "rtl/tpf_sync.sv",
+    "rtl/tpf_reset_mux.sv",
     "rtl/tpf_reset_sync.sv",
     "rtl/tpf_clock_gate.sv",
     "rtl/tpf_sram_256x128.sv",
@@ -48,6 +49,7 @@
   "bench": {
     "top": "tpf_tb",
     "files": [
+      "tb/cells/AO22x1_ASAP7_75t_L.v",
       "tb/cells/ICGx1_ASAP7_75t_L.v",
       "tb/macros/fakeram_256x128.v",
       "tb/macros/fakeram7_64x28.v",

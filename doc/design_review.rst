@@ -216,3 +216,35 @@ tag RTL. They found the cases below. Each was checked against the RTL as built.
      - The epoch is now 3 bits and advances by one at each redirect. It wraps only after 8
        redirects, at least 36 cycles, which is more than a candidate can spend in the pipeline.
      - epoch_wrap
+
+Sign-off findings
+=================
+
+The crossing report of sign-off run signoff-2 found the case below after RTL freeze. It is the
+reason for the RTL change that fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SO-1
+     - In functional mode the crossing search found 2,209 crossings from ``core_rst_n`` to
+       synchronous resets of the core domain. Synthesis had merged the shift-mode bypass of
+       ``tpf_reset_sync`` (``scan_mode ? rst_in_n : stable``) into an OA222 whose consensus term
+       (``core_rst_n | stable``) carries the raw reset. The term is closed while ``scan_mode``
+       is 0, but the search cannot see that. The configuration listed all functional crossings
+       from ``core_rst_n`` as ``other`` instead, so a real crossing from that port added later
+       would not have been reported.
+     - minor
+     - The bypass is now ``tpf_reset_mux``, one kit cell (``AO22x1``, LVT) with ``scan_mode``
+       and its complement on separate terms, and synthesis keeps the instance. Both reset
+       synchronizers use it. The functional-mode ``other`` entry for ``core_rst_n`` is removed,
+       and the shift-mode one for both resets stays.
+     - crossing check on the synthesized netlist in its floorplan: ``core_rst_n`` reaches only
+       its two synchronizer flops and no crossing is unlisted. The previous RTL without the
+       entry gives 2,209 unlisted crossings.

@@ -611,7 +611,11 @@ Resets
 Both resets are active low, asserted asynchronously and released through ``tpf_reset_sync``
 (two flops with an asynchronous reset, the only such flops in the block). All other flops have
 a synchronous reset from the synchronized reset of its domain, or no reset. In shift mode the
-reset port bypasses the synchronizer through a mux selected by ``scan_mode``.
+reset port bypasses the synchronizer through ``tpf_reset_mux``, which is one kit cell (an AO22,
+kept by synthesis) with ``scan_mode`` and its complement on separate terms. With ``scan_mode`` at
+0 the reset port then reaches no flop other than the two of its synchronizer. A mux left to
+synthesis can share a term between the two inputs, and the crossing check then finds the raw
+reset at every synchronous reset of the domain.
 
 Each ready and valid output (``quad_ready``, ``dmd_req_ready``, ``dmd_rsp_valid``,
 ``l2_req_valid``, ``l2_fill_credit``, ``apb_pready``) is the port flop ANDed with the reset

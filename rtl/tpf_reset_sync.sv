@@ -20,6 +20,11 @@ module tpf_reset_sync (
   end
 
   // Shift mode takes the reset straight from the port, so the chains see no synchronizer.
-  assign rst_out_n = scan_mode ? rst_in_n : stable;
+  tpf_reset_mux u_bypass (
+    .scan_mode  (scan_mode),
+    .port_rst_n (rst_in_n),
+    .sync_rst_n (stable),
+    .rst_n      (rst_out_n)
+  );
 
 endmodule

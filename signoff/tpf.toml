@@ -94,12 +94,3 @@ reason = "held stable from before the request rises until the acknowledge has be
 scheme = "qualified"
 from = ["u_regs.cfg_rdata", "u_regs.cfg_err"]
 reason = "held from the acknowledge until the request falls; the bridge loads them only when its acknowledge synchronizer rises"
-
-# Synthesis maps the shift-mode bypass of the core reset synchronizer to an OA222 whose consensus term carries
-# core_rst_n, so the search finds the raw reset at the synchronous resets. The term is logically closed while
-# scan_mode is 0, so in this mode the reset acts only through the synchronizer.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "reaches the synchronous resets only through the consensus term of the shift-mode bypass, which scan_mode = 0 closes"
