@@ -39,6 +39,15 @@ set_design_rules -same_polarity
 # Units stay apart in name only, for the cell count by unit.
 set_keep_hierarchy -all -across
 
+# The reset bypass muxes stay the kit cells that the RTL places. Merged into the logic around it, the core one
+# became an OA222 whose consensus term carried core_rst_n past its synchronizer.
+set bypass_muxes [get_cells {u_core_reset_sync/u_bypass/u_mux u_apb_reset_sync/u_bypass/u_mux}]
+if {[llength $bypass_muxes] != 2} {
+  puts stderr "found [llength $bypass_muxes] reset bypass muxes, expected 2"
+  exit 1
+}
+set_dont_touch $bypass_muxes
+
 set_thread_count 4
 
 # CONSTRAINTS
