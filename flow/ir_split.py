@@ -162,6 +162,7 @@ def parse_via(statement, units, path):
     cut_layer = None
     if "VIARULE" in statement:
         fields = dict(re.findall(r"\+ (CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL|LAYERS) ([^+;]+)", statement))
+        fields.setdefault("ROWCOL", "1 1")
         if "ORIGIN" in statement or "OFFSET" in statement or len(fields) != 5:
             raise InputError(f"{path}: via {name} has a form this script does not read")
         cut_x, cut_y = (float(v) / units for v in fields["CUTSIZE"].split())

@@ -40,29 +40,41 @@ set signal_min_layer M2
 set signal_max_layer M7
 
 # POWER
+# Derived from the currents in the specification's grid section. Every macro is crossed by at least one M7 strap
+# of each net, and M8 and M9 carry no signals, so they are wide.
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set macro_m5_pitch 2.16
 set macro_m6_pitch 2.7
-set m7_width 0.544
-set m7_spacing 0.544
-set m7_pitch 21.6
+set m7_width 0.288
+set m7_spacing 2.412
+set m7_pitch 5.4
 set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 21.6
-set m9_width 1.6
-set m9_spacing 1.6
-set m9_pitch 21.6
+set m8_spacing 1.1
+set m8_pitch 5.4
+set m9_width 2.0
+set m9_spacing 3.4
+set m9_pitch 10.8
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# STATIC DROP
+# Ohms per square and per cut, as the sign-off drop check takes them, and the fixed power that it adds to each
+# macro on top of the workload's.
+set ir_supply 0.7
+set ir_resistance {
+  M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+  M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}
+set macro_power_mw {fakeram_256x128 5.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.6}
 
 # SCAN
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
