@@ -930,18 +930,89 @@ Power grid
 ==========
 
 - M1 and M2 rails follow the rows.
-- M5 straps run over the whole core, also over the macros onto their M4 supply pins. Over
-  the macros a denser grid of M5 and M6 straps feeds those pins, because the tag macros are
-  only 6 um tall, and it joins the core grid on M7.
-- M6 and M7 straps carry the current down from the wide M8 and M9 straps.
-- The supply pins of the block (VDD, VSS) are on M9.
-- Signals route on M1 to M7 only. M8 and M9 carry power.
+- M5 (vertical, 0.216 um) and M6 (horizontal, 0.288 um) straps of each net run every 5.4 um
+  over the whole core.
+- Over each macro a macro grid of M5 every 2.16 um and M6 every 2.7 um drops onto the M4
+  supply pins and joins the core's M7.
+- M7 straps (0.288 um) run every 5.4 um per net, so that even the 8.36 um wide register file
+  has one of each net over it. M8 (1.6 um, every 5.4 um) and M9 (2.0 um, every 10.8 um) carry
+  no signals and are wide.
+- The supply pins of the block (VDD, VSS) are the M9 straps over their whole length.
+- Signals route on M1 to M7 only.
 
-The static drop must stay within 2% per rail, 14 mV at the typical 0.7 V, at the power of the
-workload run and with the macro powers of the requirements (5 mW per bank, 2 mW for the
-register file, 0.6 mW per tag macro). The macros alone draw 26.8 mW, of which 20 mW sits in the
-bank field at the south-east, so the M5 straps over the banks and their vias to M4 carry the
-densest current.
+The static drop must stay within 2% per rail, 14 mV at the typical 0.7 V. Sign-off takes the
+power of the workload run and adds the fixed macro powers of the requirements to what each
+macro's view gives, so the grid is sized for the sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+     - Area
+     - Density
+   * - Bank (each of 4)
+     - 7.58 mW (5.0 fixed)
+     - 10.8 mA
+     - 1,404 um2
+     - 7.7 uA/um2
+   * - Register file
+     - 6.97 mW (2.0 fixed)
+     - 10.0 mA
+     - 281 um2
+     - 35 uA/um2
+   * - Tag macro (each of 8)
+     - 3.16 mW (0.6 fixed)
+     - 4.5 mA
+     - 88 um2
+     - 51 uA/um2
+   * - Standard cells
+     - 14.9 mW
+     - 21.2 mA
+     - 17,420 um2 of rows
+     - 1.2 uA/um2 on average, 4.4 in the worst 10 um square
+
+The macros draw four fifths of the current, and the tag column (eight tags of 6 um each, stacked
+at x 37.6 to 52.2 um) is the densest load. We split the 14 mV as follows, and size each level
+for its share at the worst load that it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget
+     - How the level meets it
+   * - M9, V8, M8
+     - 1 mV
+     - M9 is fed over its whole length. An M8 strap reaches a V8 array within 5.4 um, and
+       1.6 um of M8 (0.25 ohm/um) carrying a tag's 4.5 mA over half that drops 0.6 mV.
+   * - V7, M7
+     - 3 mV
+     - Every macro has at least one M7 strap of each net over it. M8 crosses each M7 strap
+       every 5.4 um, so M7 (1.4 ohm/um) carries at most one tag's share over 2.7 um.
+   * - V6, M6
+     - 2 mV
+     - Each crossing of a macro-grid M6 strap with an M7 strap has a V6 array of four cuts
+       (2 ohm), and a tag has four or more such crossings of each net.
+   * - V5, M5
+     - 1 mV
+     - The macro grid's M5 straps are 2.16 um apart, so a tag's M6 strap feeds six of them.
+   * - V4 and the M4 pin
+     - 5 mV
+     - A tag's current enters its eight M4 pins (0.096 um, 5 ohm/um) at their middle and
+       leaves through single V4 cuts at the M5 straps, at most 1.1 um away on each side.
+   * - Rails and the M2-to-M5 stack
+     - 2 mV
+     - At 4.4 uA/um2 a rail pair (28 ohm/um) carries 1.2 uA/um over at most 2.7 um to an M5
+       strap, about 0.1 mV, and each stack (three cuts in series, 46 ohm) carries about
+       15 uA, 0.7 mV.
+
+This sums to 12 mV for a tag and 8 mV for a standard cell. The M4 pins of the tags are the
+largest share and cannot be widened, so a tighter grid above them gains little. The grid was
+judged on the placed design by the layout tool's drop analysis at sign-off's resistances
+before routing, and then by sign-off's own check on the routed layout. Both are in the run
+record of the grid.
 
 Protocol model
 ==============
