@@ -94,3 +94,42 @@ reason = "held stable from before the request rises until the acknowledge has be
 scheme = "qualified"
 from = ["u_regs.cfg_rdata", "u_regs.cfg_err"]
 reason = "held from the acknowledge until the request falls; the bridge loads them only when its acknowledge synchronizer rises"
+
+# FAULTS
+# Each of our own checks is given a fault of the kind that it exists to find. A build step damages sign-off's
+# copy of a built file in place, by a relative path, so the real build folder is never written.
+[[fault]]
+name = "scan_link_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/layout/final.v build/layout/scan_chains.txt build/layout/final.v"
+command = "make scan-sim SCAN_NETLIST=build/layout/final.v"
+says = "bits wrong"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "fill_count_without_reset"
+patch = "tests/faults/fill_count_no_reset.patch"
+command = "make xcheck"
+says = "unknown control output"
+
+# The copy lacks the earlier layout stages, so make must not remake the final database (-o), and the report
+# must run again on the damaged parasitics (-W).
+[[fault]]
+name = "clock_leaf_overloaded"
+build = "python3 tests/faults/heavy_clock_leaf.py build/layout/final.spef build/layout/final.spef"
+command = "make -o build/layout/final.odb -W build/layout/final.odb clock-report"
+says = "core_clk: sink slew"
+needs = ["build/layout/final.odb", "build/layout/final.spef"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/slvt_swap.py build/layout/final.v build/layout/final.v"
+command = "make slvt-share SLVT_INPUT=build/layout/final.v"
+says = "FAIL slvt-share"
+needs = ["build/layout/final.v"]
+
+[[fault]]
+name = "bank_in_channel"
+build = "python3 tests/faults/bank_in_channel.py build/layout/place.def build/layout/place.def"
+command = "make -o build/layout/place.odb check-floorplan"
+says = "bank channel"
+needs = ["build/layout/place.def"]
