@@ -1,0 +1,25 @@
+# WORST PATHS
+# The five worst setup and hold paths of a sign-off run in each mode at the slow and fast corner, timed again
+# from the run's own netlist, parasitics and constraints, as a table for its run record.
+PATHS_RUN ?= $(BUILD)/signoff/tpf
+PATHS_BUILD ?= $(BUILD)/paths/$(notdir $(PATHS_RUN))
+PATHS_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+PYTHON ?= python3
+
+# The layout tool's own timer put the worst setup slack 1.6 ps away from sign-off's on the same files, so the
+# paths are timed in OpenSTA, as sign-off times them.
+PATHS_TIMER ?= sta
+
+.PHONY: worst-paths
+
+worst-paths: $(foreach session,$(PATHS_SESSIONS),$(PATHS_BUILD)/$(session).tsv)
+	@$(PYTHON) flow/worst_paths.py $^ > $(PATHS_BUILD)/worst_paths.rst
+	@cat $(PATHS_BUILD)/worst_paths.rst
+
+# One session a mode and corner, as sign-off times them.
+$(PATHS_BUILD)/%.tsv: $(PATHS_RUN)/report.json $(call src,flow/worst_paths.tcl)
+	@mkdir -p $(PATHS_BUILD)
+	@rm -f $@
+	PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$(firstword $(subst _, ,$*)) PATHS_CORNER=$(lastword $(subst _, ,$*)) \
+	  PATHS_TABLE=$@ $(PATHS_TIMER) -no_splash -exit flow/worst_paths.tcl > $(PATHS_BUILD)/$*.log 2>&1; \
+	  test -s $@ || { grep -v '^Warning' $(PATHS_BUILD)/$*.log | tail -20; rm -f $@; exit 1; }
