@@ -90,14 +90,20 @@ $(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb $(call src,flow/cloc
 	if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; echo "clock limits missed or not measured"; exit 1; fi
 
 # HAND-OFF VIEWS
-# Each corner's timing view comes from a session that has only that corner loaded.
+# Each corner's timing view comes from a session that has only that corner loaded, and each mode's constraints
+# from a session of their own.
 VIEW_CORNERS ?= slow typical fast
+VIEW_MODES ?= $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
-$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds $(call src,flow/views.tcl)
+$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds $(call src,flow/views.tcl $(VIEW_MODES))
 	@mkdir -p $(VIEWS_BUILD)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(VIEWS_BUILD)/views_$$corner.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(VIEWS_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	for sdc in $(VIEW_MODES); do \
+	  log=$(VIEWS_BUILD)/views_$$(basename $$sdc .sdc).log; \
+	  VIEW_CORNER=slow VIEW_SDC=$$sdc $(LAYOUT_RUN) -log $$log flow/views.tcl > /dev/null || { tail -20 $$log; exit 1; }; \
 	done
 	cp $(LAYOUT_BUILD)/final.gds $(VIEWS_BUILD)/tpf.gds
 
