@@ -23,3 +23,14 @@ $(PATHS_BUILD)/%.tsv: $(PATHS_RUN)/report.json $(call src,flow/worst_paths.tcl)
 	PATHS_RUN=$(PATHS_RUN) PATHS_MODE=$(firstword $(subst _, ,$*)) PATHS_CORNER=$(lastword $(subst _, ,$*)) \
 	  PATHS_TABLE=$@ $(PATHS_TIMER) -no_splash -exit flow/worst_paths.tcl > $(PATHS_BUILD)/$*.log 2>&1; \
 	  test -s $@ || { grep -v '^Warning' $(PATHS_BUILD)/$*.log | tail -20; rm -f $@; exit 1; }
+
+# COMMITTED VIEWS
+# The LEF abstract and the Liberty views are kept in views/, and sign-off holds them equal to the ones just
+# built. Run this after a layout change that moves them, and commit the result.
+VIEWS_COMMITTED = tpf.lef tpf_slow.lib tpf_typical.lib tpf_fast.lib
+
+.PHONY: views-commit
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_BUILD)/,$(VIEWS_COMMITTED)) views/

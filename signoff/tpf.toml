@@ -133,3 +133,13 @@ build = "python3 tests/faults/bank_in_channel.py build/layout/place.def build/la
 command = "make -o build/layout/place.odb check-floorplan"
 says = "bank channel"
 needs = ["build/layout/place.def"]
+
+# HAND-OFF VIEWS
+# make views-commit copies these from the views just built.
+[[rebuilt]]
+committed = "views/tpf.lef"
+built = "build/views/tpf.lef"
+
+[[rebuilt]]
+committed = "views/tpf_*.lib"
+built = "build/views/tpf_*.lib"
