@@ -106,7 +106,7 @@ set tree_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_pad_margin 20.0              ;# ps
 set leaf_pad_buffer BUFx2_ASAP7_75t_L
-set hold_margin 10.0                    ;# ps, extraction lands up to 6 ps below global-route estimates
+set hold_margin 10.0                    ;# ps, for every hold repair, the last on extracted wires
 set clock_insertion_limit 350.0        ;# ps, every sink, every corner
 set clock_skew_limit 80.0              ;# ps
 set clock_slew_limit 60.0              ;# ps, register and macro clock pins
