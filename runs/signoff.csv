@@ -22,16 +22,16 @@ tpf,bench_starved_fill_credit_cycles,16
 tpf,bench_starved_fill_cycles,8
 tpf,bench_window_end_ns,4021.6
 tpf,bench_window_start_ns,1798.2
-tpf,cell_area_um2,7934.14
+tpf,cell_area_um2,8111.82
 tpf,core_area_um2,24771.1
 tpf,die_area_um2,25460
-tpf,excepted_endpoints,8892
+tpf,excepted_endpoints,4472
 tpf,exceptions,16
-tpf,hold_slack_ns,0.002807
+tpf,hold_slack_ns,0.01078
 tpf,max_delays_ns,11.1111
 tpf,period_ns,1.1111
-tpf,power_mw,77.5916
-tpf,setup_slack_ns,0.054074
-tpf,synth_cells,39627
-tpf,timed_endpoints,48565
-tpf,wire_length_um,378294
+tpf,power_mw,77.6921
+tpf,setup_slack_ns,0.030864
+tpf,synth_cells,41254
+tpf,timed_endpoints,48564
+tpf,wire_length_um,381192
