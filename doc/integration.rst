@@ -132,6 +132,18 @@ pin.
 
 The tile was closed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
 
+Hold margin
+===========
+
+Hold inside the tile is repaired to 10 ps of slack on the extracted wires of the routed
+layout, on top of the 8 ps hold uncertainty. At sign-off (run signoff-6) the least hold slack
+inside the tile is +10.8 ps at the fast corner and +30.4 ps at the slow corner, in both modes.
+The worst paths run from one flop's output straight to the next flop's scan input, between two
+branches of the clock tree. Flat timing at the texture processor can therefore move clock
+arrivals inside the tile against each other by about 10 ps before a hold path inside the tile
+fails. Flat timing of an earlier layout read hold inside a block 4 to 6 ps worse than the block
+alone, which this margin covers.
+
 Resets
 ======
 
