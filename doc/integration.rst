@@ -141,8 +141,7 @@ inside the tile is +10.8 ps at the fast corner and +30.4 ps at the slow corner, 
 The worst paths run from one flop's output straight to the next flop's scan input, between two
 branches of the clock tree. Flat timing at the texture processor can therefore move clock
 arrivals inside the tile against each other by about 10 ps before a hold path inside the tile
-fails. Flat timing of an earlier layout read hold inside a block 4 to 6 ps worse than the block
-alone, which this margin covers.
+fails. Flat timing of the tile inside the texture processor has not been run here.
 
 Resets
 ======
