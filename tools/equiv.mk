@@ -40,3 +40,12 @@ equiv: $(SYNTH_DIR)/tpf.v
 
 equiv-place: $(BUILD_DIR)/layout/place.v $(SYNTH_DIR)/tpf.v
 	$(call run_equiv,$(shell readlink -m $(BUILD_DIR))/layout/equiv,$(BUILD_DIR)/layout/place.v)
+
+# The ECO netlist is proved against the frozen RTL with the revised kit's Liberty. The checker refuses links, and
+# the revised kit links its unchanged files to the installed ones, so each file is resolved first.
+EQUIV_LIB_NAMES := $(notdir $(EQUIV_LIBS))
+
+.PHONY: equiv-eco
+equiv-eco: EQUIV_LIBS = $(foreach lib,$(EQUIV_LIB_NAMES),$(shell readlink -m $(ECO_KIT)/lib/NLDM/$(lib)))
+equiv-eco: $(ECO_BUILD)/final.odb $(SYNTH_DIR)/tpf.v
+	$(call run_equiv,$(shell readlink -m $(ECO_BUILD))/equiv,$(ECO_BUILD)/final.v)
