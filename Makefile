@@ -22,11 +22,23 @@ bench-signoff:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# The sign-off command and our own checks both run, and either failing fails the target.
-signoff: finish views
-	signoff run $(SIGNOFF_CFG) -j $(THREADS); verdict=$$?; \
-	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v; own=$$?; \
-	test $$verdict -eq 0 && test $$own -eq 0
+# The sign-off command and our own checks run on the frozen block, then on its kit-update ECO. Every step runs,
+# and any one failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CFG := signoff/tpf_eco.toml
+
+signoff: finish views eco eco-views
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v || status=1; \
+	python3 flow/eco_frozen_list.py --check $(BUILD)/eco/split_fanout.txt $(ECO_SIGNOFF_CFG) || status=1; \
+	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory kit-compare || status=1; \
+	$(MAKE) --no-print-directory equiv-eco > $(BUILD)/eco/equiv.log 2>&1 \
+	  && echo "PASS equiv-eco: ECO netlist equivalent to the RTL" \
+	  || { tail -20 $(BUILD)/eco/equiv.log; echo "FAIL equiv-eco: see $(BUILD)/eco/equiv.log"; status=1; }; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

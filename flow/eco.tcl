@@ -8,6 +8,7 @@ set banned_patterns {*xp33*}          ;# every Vt; the SLVT sequential library i
 set twin_vt_order {L {L R} R {R L} SL {SL L R}}
 set eco_slew_margin 10                ;# percent, the router's extraction reads a few percent off sign-off's
 set eco_cap_margin 10                 ;# percent
+set eco_setup_margin 15.0             ;# ps, the extra capacitance left the frozen layout 2 ps of setup slack
 set routed_repair_rounds 2
 
 set hold_tool_args {}
@@ -29,6 +30,7 @@ set split_cells {
   A2O1A1I {AND2x2 {A A1 B A2} OAI21xp5 {A1 @ A2 B B C}}
   AOI311 {AND2x2 {A A1 B A2} AOI211xp5 {A1 @ A2 A3 B B C C}}
   AOI32 {AND3x1 {A A1 B A2 C A3} AOI21xp5 {A1 B1 A2 B2 B @}}
+  OAI311 {OR3x1 {A A1 B A2 C A3} NAND3x1 {A @ B B1 C C1}}
   OAI32 {OR3x1 {A A1 B A2 C A3} OAI21xp5 {A1 B1 A2 B2 B @}}
 }
 
@@ -240,11 +242,11 @@ proc unroute_touched {before} {
 # Slew, capacitance, setup and hold are repaired with allowed cells, the new and resized cells are legalized with
 # every other cell locked, and the nets that they touch lose their wires for the router.
 proc repair_round {} {
-  global eco_slew_margin eco_cap_margin hold_margin hold_tool_args
+  global eco_slew_margin eco_cap_margin eco_setup_margin hold_margin hold_tool_args
   global_route -start_incremental
   set before [layout_state]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_args
 
   # Hold cells can leave slow edges behind them, so slews are repaired once more.

@@ -160,8 +160,8 @@ foreach inst $banned {
 note "swap: $swapped swapped to twins, $split split in two cells, [llength $movable] cells to legalize"
 
 # SPLIT FAN-OUT
-# Registers whose next state passes a rebuilt gate, through logic or through a clock gate's enable. A frozen-logic
-# check sees their logic change, so they are listed for the sign-off configuration.
+# Registers whose next state passes a rebuilt gate, through logic or through a clock gate's enable, and macros with
+# such an input. A frozen-logic check sees their logic change, so they are listed for the sign-off configuration.
 set nets $split_outputs
 set seen {}
 set groups {}
@@ -176,7 +176,11 @@ while {[llength $nets]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$iterm isInputSignal] || [$master isBlock]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      dict set groups [string map {\\ {}} [$inst getName]] 1
       continue
     }
     if {[regexp {^(SDF|DFF)} [$master getName]]} {

@@ -13,51 +13,35 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # FROZEN DATABASE
-# Ten gates of the frozen netlist have a function that the revised kit offers in no allowed drive (A2O1A1I, AOI311,
-# AOI32 and OAI32), and each is rebuilt from two allowed cells. The registers behind them, which the ECO lists in
-# split_fanout.txt, change their logic in structure only, and the equivalence checks prove them.
+# 31 gates of the frozen netlist have a function that the revised kit offers in no allowed drive (A2O1A1I, AOI311,
+# AOI32, OAI311 and OAI32), and each is rebuilt from two allowed cells. The registers behind them change their logic
+# in structure only, and the equivalence checks prove them. The list below is copied from build/eco/split_fanout.txt,
+# which make eco writes, and must be copied again when the frozen netlist changes.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 except = [
-  "g_lane[0].u_addr_gen.a1_base",
-  "g_lane[0].u_addr_gen.a1_desc",
-  "g_lane[0].u_addr_gen.a1_epoch",
-  "g_lane[0].u_addr_gen.a1_level_width",
   "g_lane[0].u_addr_gen.a1_mip_terms",
-  "g_lane[0].u_addr_gen.a1_morton",
-  "g_lane[0].u_addr_gen.a1_sidx",
-  "g_lane[0].u_addr_gen.a1_single_tiles",
-  "g_lane[0].u_addr_gen.a1_tile_x",
-  "g_lane[0].u_addr_gen.a1_tile_y",
-  "g_lane[0].u_addr_gen.a1_valid",
-  "g_lane[1].u_addr_gen.a1_base",
-  "g_lane[1].u_addr_gen.a1_desc",
-  "g_lane[1].u_addr_gen.a1_epoch",
-  "g_lane[1].u_addr_gen.a1_level_width",
+  "g_lane[0].u_addr_gen.a2_block_offset",
   "g_lane[1].u_addr_gen.a1_mip_terms",
-  "g_lane[1].u_addr_gen.a1_morton",
-  "g_lane[1].u_addr_gen.a1_sidx",
-  "g_lane[1].u_addr_gen.a1_single_tiles",
-  "g_lane[1].u_addr_gen.a1_tile_x",
-  "g_lane[1].u_addr_gen.a1_tile_y",
-  "g_lane[1].u_addr_gen.a1_valid",
-  "g_lane[2].u_addr_gen.a1_base",
-  "g_lane[2].u_addr_gen.a1_desc",
-  "g_lane[2].u_addr_gen.a1_epoch",
-  "g_lane[2].u_addr_gen.a1_level_width",
+  "g_lane[1].u_addr_gen.a2_block_offset",
   "g_lane[2].u_addr_gen.a1_mip_terms",
-  "g_lane[2].u_addr_gen.a1_morton",
-  "g_lane[2].u_addr_gen.a1_sidx",
-  "g_lane[2].u_addr_gen.a1_single_tiles",
-  "g_lane[2].u_addr_gen.a1_tile_x",
-  "g_lane[2].u_addr_gen.a1_tile_y",
-  "g_lane[2].u_addr_gen.a1_valid",
+  "g_lane[2].u_addr_gen.a2_block_offset",
+  "u_dup_filter.buffer_head",
+  "u_dup_filter.buffer_head_valid",
+  "u_dup_filter.buffer_tail",
+  "u_dup_filter.buffer_tail_valid",
   "u_dup_filter.cam_pointer",
   "u_dup_filter.cam_valid",
+  "u_dup_filter.ev_alloc",
   "u_dup_filter.ev_drop_count",
+  "u_dup_filter.f2_valid",
+  "u_dup_filter.f3_evict_valid",
+  "u_dup_filter.f3_no_victim",
+  "u_dup_filter.f3_valid",
   "u_dup_filter.f3_way",
   "u_dup_filter.fifo_count",
+  "u_dup_filter.fifo_head",
   "u_dup_filter.g_cam[0].addr",
   "u_dup_filter.g_cam[10].addr",
   "u_dup_filter.g_cam[11].addr",
@@ -78,15 +62,216 @@ except = [
   "u_dup_filter.g_fifo[1].candidate",
   "u_dup_filter.g_fifo[2].candidate",
   "u_dup_filter.g_fifo[3].candidate",
+  "u_dup_filter.round_robin[0]",
+  "u_dup_filter.round_robin[10]",
+  "u_dup_filter.round_robin[11]",
+  "u_dup_filter.round_robin[12]",
+  "u_dup_filter.round_robin[13]",
+  "u_dup_filter.round_robin[14]",
+  "u_dup_filter.round_robin[15]",
+  "u_dup_filter.round_robin[16]",
+  "u_dup_filter.round_robin[17]",
+  "u_dup_filter.round_robin[18]",
+  "u_dup_filter.round_robin[19]",
+  "u_dup_filter.round_robin[1]",
+  "u_dup_filter.round_robin[20]",
+  "u_dup_filter.round_robin[21]",
+  "u_dup_filter.round_robin[22]",
+  "u_dup_filter.round_robin[23]",
+  "u_dup_filter.round_robin[24]",
+  "u_dup_filter.round_robin[25]",
+  "u_dup_filter.round_robin[26]",
+  "u_dup_filter.round_robin[27]",
+  "u_dup_filter.round_robin[28]",
+  "u_dup_filter.round_robin[29]",
+  "u_dup_filter.round_robin[2]",
+  "u_dup_filter.round_robin[30]",
+  "u_dup_filter.round_robin[31]",
+  "u_dup_filter.round_robin[32]",
+  "u_dup_filter.round_robin[33]",
+  "u_dup_filter.round_robin[34]",
+  "u_dup_filter.round_robin[35]",
+  "u_dup_filter.round_robin[36]",
+  "u_dup_filter.round_robin[37]",
+  "u_dup_filter.round_robin[38]",
+  "u_dup_filter.round_robin[39]",
+  "u_dup_filter.round_robin[3]",
+  "u_dup_filter.round_robin[40]",
+  "u_dup_filter.round_robin[41]",
+  "u_dup_filter.round_robin[42]",
+  "u_dup_filter.round_robin[43]",
+  "u_dup_filter.round_robin[44]",
+  "u_dup_filter.round_robin[45]",
+  "u_dup_filter.round_robin[46]",
+  "u_dup_filter.round_robin[47]",
+  "u_dup_filter.round_robin[48]",
+  "u_dup_filter.round_robin[49]",
+  "u_dup_filter.round_robin[4]",
+  "u_dup_filter.round_robin[50]",
+  "u_dup_filter.round_robin[51]",
+  "u_dup_filter.round_robin[52]",
+  "u_dup_filter.round_robin[53]",
+  "u_dup_filter.round_robin[54]",
+  "u_dup_filter.round_robin[55]",
+  "u_dup_filter.round_robin[56]",
+  "u_dup_filter.round_robin[57]",
+  "u_dup_filter.round_robin[58]",
+  "u_dup_filter.round_robin[59]",
+  "u_dup_filter.round_robin[5]",
+  "u_dup_filter.round_robin[60]",
+  "u_dup_filter.round_robin[61]",
+  "u_dup_filter.round_robin[62]",
+  "u_dup_filter.round_robin[63]",
+  "u_dup_filter.round_robin[6]",
+  "u_dup_filter.round_robin[7]",
+  "u_dup_filter.round_robin[8]",
+  "u_dup_filter.round_robin[9]",
+  "u_issue_queue.alloc_cancel_seen",
   "u_issue_queue.cancel_seen",
+  "u_issue_queue.g_slot[0].addr",
+  "u_issue_queue.g_slot[0].desc",
+  "u_issue_queue.g_slot[0].sidx",
+  "u_issue_queue.g_slot[0].way",
+  "u_issue_queue.g_slot[10].addr",
+  "u_issue_queue.g_slot[10].desc",
+  "u_issue_queue.g_slot[10].sidx",
+  "u_issue_queue.g_slot[10].way",
+  "u_issue_queue.g_slot[11].addr",
+  "u_issue_queue.g_slot[11].desc",
+  "u_issue_queue.g_slot[11].sidx",
+  "u_issue_queue.g_slot[11].way",
+  "u_issue_queue.g_slot[12].addr",
+  "u_issue_queue.g_slot[12].desc",
+  "u_issue_queue.g_slot[12].sidx",
+  "u_issue_queue.g_slot[12].way",
+  "u_issue_queue.g_slot[13].addr",
+  "u_issue_queue.g_slot[13].desc",
+  "u_issue_queue.g_slot[13].sidx",
+  "u_issue_queue.g_slot[13].way",
+  "u_issue_queue.g_slot[14].addr",
+  "u_issue_queue.g_slot[14].desc",
+  "u_issue_queue.g_slot[14].sidx",
+  "u_issue_queue.g_slot[14].way",
+  "u_issue_queue.g_slot[15].addr",
+  "u_issue_queue.g_slot[15].desc",
+  "u_issue_queue.g_slot[15].sidx",
+  "u_issue_queue.g_slot[15].way",
+  "u_issue_queue.g_slot[16].addr",
+  "u_issue_queue.g_slot[16].desc",
+  "u_issue_queue.g_slot[16].sidx",
+  "u_issue_queue.g_slot[16].way",
+  "u_issue_queue.g_slot[17].addr",
+  "u_issue_queue.g_slot[17].desc",
+  "u_issue_queue.g_slot[17].sidx",
+  "u_issue_queue.g_slot[17].way",
+  "u_issue_queue.g_slot[18].addr",
+  "u_issue_queue.g_slot[18].desc",
+  "u_issue_queue.g_slot[18].sidx",
+  "u_issue_queue.g_slot[18].way",
+  "u_issue_queue.g_slot[19].addr",
+  "u_issue_queue.g_slot[19].desc",
+  "u_issue_queue.g_slot[19].sidx",
+  "u_issue_queue.g_slot[19].way",
+  "u_issue_queue.g_slot[1].addr",
+  "u_issue_queue.g_slot[1].desc",
+  "u_issue_queue.g_slot[1].sidx",
+  "u_issue_queue.g_slot[1].way",
+  "u_issue_queue.g_slot[20].addr",
+  "u_issue_queue.g_slot[20].desc",
+  "u_issue_queue.g_slot[20].sidx",
+  "u_issue_queue.g_slot[20].way",
+  "u_issue_queue.g_slot[21].addr",
+  "u_issue_queue.g_slot[21].desc",
+  "u_issue_queue.g_slot[21].sidx",
+  "u_issue_queue.g_slot[21].way",
+  "u_issue_queue.g_slot[22].addr",
+  "u_issue_queue.g_slot[22].desc",
+  "u_issue_queue.g_slot[22].sidx",
+  "u_issue_queue.g_slot[22].way",
+  "u_issue_queue.g_slot[23].addr",
+  "u_issue_queue.g_slot[23].desc",
+  "u_issue_queue.g_slot[23].sidx",
+  "u_issue_queue.g_slot[23].way",
+  "u_issue_queue.g_slot[24].addr",
+  "u_issue_queue.g_slot[24].desc",
+  "u_issue_queue.g_slot[24].sidx",
+  "u_issue_queue.g_slot[24].way",
+  "u_issue_queue.g_slot[25].addr",
+  "u_issue_queue.g_slot[25].desc",
+  "u_issue_queue.g_slot[25].sidx",
+  "u_issue_queue.g_slot[25].way",
+  "u_issue_queue.g_slot[26].addr",
+  "u_issue_queue.g_slot[26].desc",
+  "u_issue_queue.g_slot[26].sidx",
+  "u_issue_queue.g_slot[26].way",
+  "u_issue_queue.g_slot[27].addr",
+  "u_issue_queue.g_slot[27].desc",
+  "u_issue_queue.g_slot[27].sidx",
+  "u_issue_queue.g_slot[27].way",
+  "u_issue_queue.g_slot[28].addr",
+  "u_issue_queue.g_slot[28].desc",
+  "u_issue_queue.g_slot[28].sidx",
+  "u_issue_queue.g_slot[28].way",
+  "u_issue_queue.g_slot[29].addr",
+  "u_issue_queue.g_slot[29].desc",
+  "u_issue_queue.g_slot[29].sidx",
+  "u_issue_queue.g_slot[29].way",
+  "u_issue_queue.g_slot[2].addr",
+  "u_issue_queue.g_slot[2].desc",
+  "u_issue_queue.g_slot[2].sidx",
+  "u_issue_queue.g_slot[2].way",
+  "u_issue_queue.g_slot[30].addr",
+  "u_issue_queue.g_slot[30].desc",
+  "u_issue_queue.g_slot[30].sidx",
+  "u_issue_queue.g_slot[30].way",
+  "u_issue_queue.g_slot[31].addr",
+  "u_issue_queue.g_slot[31].desc",
+  "u_issue_queue.g_slot[31].sidx",
+  "u_issue_queue.g_slot[31].way",
+  "u_issue_queue.g_slot[3].addr",
+  "u_issue_queue.g_slot[3].desc",
+  "u_issue_queue.g_slot[3].sidx",
+  "u_issue_queue.g_slot[3].way",
+  "u_issue_queue.g_slot[4].addr",
+  "u_issue_queue.g_slot[4].desc",
+  "u_issue_queue.g_slot[4].sidx",
+  "u_issue_queue.g_slot[4].way",
+  "u_issue_queue.g_slot[5].addr",
+  "u_issue_queue.g_slot[5].desc",
+  "u_issue_queue.g_slot[5].sidx",
+  "u_issue_queue.g_slot[5].way",
+  "u_issue_queue.g_slot[6].addr",
+  "u_issue_queue.g_slot[6].desc",
+  "u_issue_queue.g_slot[6].sidx",
+  "u_issue_queue.g_slot[6].way",
+  "u_issue_queue.g_slot[7].addr",
+  "u_issue_queue.g_slot[7].desc",
+  "u_issue_queue.g_slot[7].sidx",
+  "u_issue_queue.g_slot[7].way",
+  "u_issue_queue.g_slot[8].addr",
+  "u_issue_queue.g_slot[8].desc",
+  "u_issue_queue.g_slot[8].sidx",
+  "u_issue_queue.g_slot[8].way",
+  "u_issue_queue.g_slot[9].addr",
+  "u_issue_queue.g_slot[9].desc",
+  "u_issue_queue.g_slot[9].sidx",
+  "u_issue_queue.g_slot[9].way",
+  "u_issue_queue.older",
   "u_issue_queue.slot_discard",
   "u_issue_queue.slot_dtag_done",
   "u_issue_queue.slot_live",
   "u_issue_queue.slot_sent",
   "u_quad_intake.q2_length_x",
   "u_quad_intake.q2_length_y",
+  "u_quad_intake.q3_step_x",
+  "u_quad_intake.q3_step_y",
+  "u_stage_tags.g_way[0].u_prefetch_tag.u_macro",
+  "u_stage_tags.g_way[1].u_prefetch_tag.u_macro",
+  "u_stage_tags.g_way[2].u_prefetch_tag.u_macro",
+  "u_stage_tags.g_way[3].u_prefetch_tag.u_macro",
+  "u_stage_tags.line_valid",
 ]
-reason = "registers behind the ten gates rebuilt from two allowed cells, whose function the revised kit has in no allowed drive"
+reason = "registers behind the 31 gates rebuilt from two allowed cells, whose function the revised kit has in no allowed drive"
 
 # CORNERS
 # The revised kit times every corner, and its SLVT sequential library is left out because it holds no cell. The cells
@@ -284,3 +469,13 @@ reason = "held stable from before the request rises until the acknowledge has be
 scheme = "qualified"
 from = ["u_regs.cfg_rdata", "u_regs.cfg_err"]
 reason = "held from the acknowledge until the request falls; the bridge loads them only when its acknowledge synchronizer rises"
+
+# HAND-OFF VIEWS
+# make eco-views-commit copies these from the views just built.
+[[rebuilt]]
+committed = "views/eco/tpf.lef"
+built = "build/views-eco/tpf.lef"
+
+[[rebuilt]]
+committed = "views/eco/tpf_*.lib"
+built = "build/views-eco/tpf_*.lib"
