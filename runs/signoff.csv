@@ -35,3 +35,39 @@ tpf,setup_slack_ns,0.030864
 tpf,synth_cells,41254
 tpf,timed_endpoints,48564
 tpf,wire_length_um,381192
+tpf_eco,bench_allocations_per_cycle,0.438
+tpf_eco,bench_apb_access_pclk_cycles,6
+tpf_eco,bench_bank_bytes_per_cycle,63.97
+tpf_eco,bench_burst_allocations,16
+tpf_eco,bench_burst_allocations_per_cycle,0.517
+tpf_eco,bench_burst_ready_low_cycles,21
+tpf_eco,bench_cycles,7031
+tpf_eco,bench_demand_responses,1717
+tpf_eco,bench_demands_per_cycle,0.562
+tpf_eco,bench_dr2_candidates_per_allocation,5.4
+tpf_eco,bench_dr2_steady_allocations,80
+tpf_eco,bench_fill_burst_fills_per_cycle,1
+tpf_eco,bench_fills_per_cycle,0.437
+tpf_eco,bench_hit_latency_max,5
+tpf_eco,bench_hits_per_cycle,0.562
+tpf_eco,bench_l2_issues_per_cycle,0.438
+tpf_eco,bench_predictions_per_cycle,1.35
+tpf_eco,bench_quads_per_cycle,1
+tpf_eco,bench_queue_full_blocks,72
+tpf_eco,bench_starved_fill_credit_cycles,16
+tpf_eco,bench_starved_fill_cycles,8
+tpf_eco,bench_window_end_ns,4021.6
+tpf_eco,bench_window_start_ns,1798.2
+tpf_eco,cell_area_um2,8132.05
+tpf_eco,core_area_um2,24771.1
+tpf_eco,die_area_um2,25460
+tpf_eco,excepted_endpoints,4472
+tpf_eco,exceptions,16
+tpf_eco,hold_slack_ns,0.010804
+tpf_eco,max_delays_ns,11.1111
+tpf_eco,period_ns,1.1111
+tpf_eco,power_mw,78.1015
+tpf_eco,setup_slack_ns,0.02301
+tpf_eco,synth_cells,41254
+tpf_eco,timed_endpoints,48564
+tpf_eco,wire_length_um,381318
