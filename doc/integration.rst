@@ -10,31 +10,41 @@ Guillemot-TPF interface.
 Hand-off views
 ==============
 
-Two sets of views are delivered, one for the signed-off design and one for its ECO on the
-revised kit. The Makefile builds each set from a clean checkout.
+Two levels are delivered: the signed-off block (``tpf``, run signoff-6) and its kit-update ECO on
+the revised kit (``tpf_eco``, run eco-1). ``make signoff`` builds and checks both from a clean
+checkout, and each set of views comes from its own target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - View
-     - Contents
+     - Signed-off block (``make views``)
+     - ECO (``make eco-views``)
    * - GDS
-     - Layout of the tile with the macros merged in
-   * - LEF
-     - Abstract with outline, signal pins, obstructions and the supply pins on M9
-   * - Liberty
-     - Timing model of the tile, one file per corner (slow and fast), each written with one
-       corner loaded and without the driving cell of the port constraints
+     - ``build/views/tpf.gds``
+     - ``build/views-eco/tpf.gds``
+   * - LEF abstract
+     - ``tpf.lef``, committed in ``views/``
+     - ``tpf.lef``, committed in ``views/eco/``
+   * - Liberty, slow, typical and fast
+     - ``tpf_slow.lib``, ``tpf_typical.lib``, ``tpf_fast.lib``, committed
+     - the same names, committed, timed with the revised kit
    * - Netlist
-     - Verilog netlist after routing, with scan stitched
-   * - SPEF
-     - Extracted parasitics, one file per corner
-   * - SDC
-     - Constraints for the functional and the shift mode
+     - ``tpf.v``, after routing, with the scan chains
+     - ``tpf.v``
+   * - SPEF, one per corner
+     - ``tpf_slow.spef``, ``tpf_typical.spef``, ``tpf_fast.spef``
+     - the same, extracted with the revised rules
+   * - SDC, one per mode
+     - ``tpf_func.sdc``, ``tpf_shift.sdc``
+     - the same
 
-Timing numbers that rest on the three SRAM macros are estimates, because the kit gives them
-typical-only Liberty. The views of the tile derate the macros by 10%.
+Each Liberty view is written in a session with only its corner loaded, from constraints without
+the ports' driving cell, so the fast view carries the fast clock-to-output and the views do not
+count a driver that the texture processor adds again. The timing model leaves out the path
+exceptions that name ``-through`` or ``-to``, so it can be tighter than the block. Sign-off proves
+the committed LEF and Liberty equal to the ones just built (check ``rebuilt``).
 
 Outline and macros
 ==================
@@ -54,7 +64,7 @@ The outline is a rectangle 1.25 times as wide as tall, fixed at RTL freeze with 
    * - Die width x height
      - 178.254 x 142.830 um (25,460 um2)
    * - Utilization
-     - 52.0% at the floorplan, 59% after routing (run signoff-2)
+     - 52.4% at the floorplan, 59.8% after routing (run signoff-6)
 
 The tile holds 13 macros: four ``fakeram_256x128`` data banks, eight ``fakeram7_64x28`` tag
 macros and one ``fakeregfile_128x64`` stream table. They lie inside the outline and need
@@ -84,12 +94,42 @@ Signal pins are on M4 on the west and east edges and on M5 on the north and sout
 Clocks
 ======
 
-- ``core_clk`` runs at 900 MHz and enters at the south-west corner from the clock spine of the
-  texture processor. Insertion inside the tile is at most 350 ps at the slow corner, and skew
-  at most 80 ps.
+- ``core_clk`` runs at 900 MHz and enters at the south-west corner, 4 um from the corner, from
+  the clock spine of the texture processor. Skew inside the tile is at most 80 ps.
 - ``apb_pclk`` runs at 100 MHz and is asynchronous to ``core_clk``. It clocks only the APB
   bridge.
 - In shift mode both clocks run at 100 MHz.
+
+The top balances its clock to the tile's insertion delay. Our own clock report gives it from the
+clock pin to the register clock pins, at each corner (runs signoff-6 and eco-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock and level
+     - Slow
+     - Typical
+     - Fast
+     - Skew, slow
+   * - ``core_clk``, signed-off block
+     - 270 to 305 ps
+     - 197 to 223 ps
+     - 157 to 182 ps
+     - 35 ps
+   * - ``core_clk``, ECO
+     - 280 to 315 ps
+     - 205 to 232 ps
+     - 162 to 188 ps
+     - 35 ps
+   * - ``apb_pclk``, both levels
+     - 85 to 89 ps
+     - 60 to 62 ps
+     - 46 to 48 ps
+     - 3 ps
+
+The ranges run from the earliest to the latest register clock pin. Sign-off's mean arrival of
+``core_clk`` on the signed-off block is 269 ps (slow), 202 ps (typical) and 164 ps (fast).
 
 The port budgets count from the mean arrival of the clock at the registers of the tile, so the
 integrator times the ports against that arrival. Each port path is one register deep at its
@@ -137,7 +177,8 @@ Hold margin
 
 Hold inside the tile is repaired to 10 ps of slack on the extracted wires of the routed
 layout, on top of the 8 ps hold uncertainty. At sign-off (run signoff-6) the least hold slack
-inside the tile is +10.8 ps at the fast corner and +30.4 ps at the slow corner, in both modes.
+inside the tile is +10.8 ps at the fast corner and +30.4 ps at the slow corner, in both modes,
+and the ECO keeps +10.8 ps (run eco-1).
 The worst paths run from one flop's output straight to the next flop's scan input, between two
 branches of the clock tree. Flat timing at the texture processor can therefore move clock
 arrivals inside the tile against each other by about 10 ps before a hold path inside the tile
@@ -168,17 +209,61 @@ The L2 side of the ports must follow these rules (Guillemot-TPF interface, secti
 Scan
 ====
 
-The tile has 32 chains on ``scan_in`` and ``scan_out``. Chain 0 is clocked by ``apb_pclk`` and
-chains 1 to 31 by ``core_clk``, each with at most 600 flops. The chains are stitched by
-location, and their order is in the delivered netlist.
+The tile has 32 chains on ``scan_in`` and ``scan_out``, stitched by location after the first
+placement. Their order is in the delivered netlist and in ``build/layout/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+   * - 0
+     - ``apb_pclk``
+     - 88
+   * - 1 to 31
+     - ``core_clk``
+     - 362 or 363 (11,229 in all)
+
+Every ASAP7 scan flop has only a QN output, so each chain inverts from one flop to the next. The
+four reset synchronizer flops have an asynchronous clear and stay out of the chains.
+``scan_mode`` bypasses both reset synchronizers through one kept AO22 cell each, and must be held
+at 0 in functional mode.
 
 Power
 =====
 
-- The supply pins (VDD, VSS) are straps on M9. M8 and M9 carry only power.
-- The grid of the texture processor connects to the M9 pins from above.
-- The tile keeps its static drop within 2% of the supply on each rail, measured with its M9
-  pins as ideal sources. The drop of the grid above adds to it, so the budget of the texture
-  processor must leave room for the 2% inside the tile.
-- The macros draw 26.8 mW, of which 20 mW sits in the data banks at the south-east of the
-  tile. The power of the tile comes from the workload run of the final netlist.
+- The supply pins (VDD, VSS) are the M9 straps, 2.0 um wide every 10.8 um per net, over the
+  whole height of the tile. M8 and M9 carry only power. The grid of the texture processor
+  connects to the M9 pins from above.
+- The tile's own static drop, with its M9 pins as ideal sources, is 0.93% on VDD (6.5 mV) and
+  0.78% on VSS (5.5 mV) at both levels, worst at the tag macros. The drop of the grid above
+  adds to it, so the budget of the texture processor must leave room for it.
+- The workload power is 77.7 mW for the signed-off block and 78.1 mW for the ECO. The macros
+  draw 62.7 mW of it, their views' power at the workload plus the fixed powers of the
+  requirements.
+
+Kit-update ECO
+==============
+
+The ECO keeps the ports, pins, pin order, outline and logic of the signed-off block, which
+sign-off's ``frozen`` check compares with the signed-off database. It changes the following:
+
+- Each of the 5,882 xp33 cells is resized to its allowed twin (xp5 or xp67, same Vt). The
+  signed-off block has no SLVT flop, latch or clock gate to change.
+- 31 gates whose function the revised kit has in no allowed drive are each rebuilt from two
+  cells. Their logic is proved equal to the RTL.
+- 94 cells are added and 256 moved, and 9,333 nets are routed again.
+- Setup at the slow corner falls from +30.9 to +23.0 ps, and the clock insertion rises by
+  about 10 ps at every corner. Hold, drop and the pins stay as they were.
+
+The ECO's views replace the signed-off block's where the texture processor moves to the
+revised kit.
+
+Estimates
+=========
+
+The SRAM macros have typical-only Liberty in the kit. The slack, the clock arrival at the
+macros, the power and the static drop therefore rest on typical macro timing and power at every
+corner, with the macros' cell delays derated by 10% in the constraints, and are estimates.
