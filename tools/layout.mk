@@ -7,17 +7,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_BUILD ?= build/layout
 VIEWS_BUILD ?= build/views
 LAYOUT_NETLIST ?= build/synth/tpf.v
-LAYOUT_SDC ?= constraints/tpf_func.sdc
-LAYOUT_SHIFT_SDC ?= constraints/tpf_shift.sdc
+LAYOUT_SDC ?= constraints/$(LEVEL)_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/$(LEVEL)_shift.sdc
 PYTHON ?= python3
 KLAYOUT ?= klayout
 PICTURE_TOOL ?= openroad
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
-export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS
+PIN_SOURCE ?=
+export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS PIN_SOURCE LEVEL_SETTINGS
 export FLOW_DIR = flow
 
-LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # A stage fails on its own errors, and on any constraint that names nothing or does nothing.
@@ -42,7 +43,7 @@ clock-report: $(LAYOUT_BUILD)/clock_report.log
 views: $(VIEWS_BUILD)/tpf.lef
 
 # STAGES
-$(LAYOUT_BUILD)/floorplan.odb: $(LAYOUT_NETLIST) $(call src,$(LAYOUT_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS))
+$(LAYOUT_BUILD)/floorplan.odb: $(LAYOUT_NETLIST) $(call src,$(LEVEL_SDC) flow/floorplan.tcl $(LAYOUT_SCRIPTS))
 	$(call layout_stage,floorplan)
 
 $(LAYOUT_BUILD)/pdn.odb: $(LAYOUT_BUILD)/floorplan.odb $(call src,flow/pdn.tcl)
@@ -51,12 +52,17 @@ $(LAYOUT_BUILD)/pdn.odb: $(LAYOUT_BUILD)/floorplan.odb $(call src,flow/pdn.tcl)
 $(LAYOUT_BUILD)/scan.odb: $(LAYOUT_BUILD)/pdn.odb $(call src,flow/scan_swap.tcl)
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(call src,flow/place.tcl flow/scan_stitch.tcl)
+$(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(if $(PIN_SOURCE),$(LAYOUT_BUILD)/pins.tcl) \
+                           $(call src,flow/place.tcl flow/scan_stitch.tcl)
 	$(call layout_stage,place)
+
+$(LAYOUT_BUILD)/pins.tcl: $(PIN_SOURCE) $(call src,flow/pins_from_def.py)
+	@mkdir -p $(LAYOUT_BUILD)
+	$(PYTHON) flow/pins_from_def.py $(PIN_SOURCE) > $@.part && mv $@.part $@
 
 $(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb $(call src,flow/report_place.tcl)
 	$(LAYOUT_RUN) -log $@ flow/report_place.tcl > /dev/null
-	@grep -E '^worst slack|^tns|endpoints|^Design area|^instances' $@
+	@grep -E '^worst slack|^tns|^placement gate|endpoints|^Design area|^instances' $@
 
 $(LAYOUT_BUILD)/cts.odb: $(LAYOUT_BUILD)/place.odb $(call src,flow/cts.tcl flow/modes.tcl $(LAYOUT_SHIFT_SDC))
 	$(call layout_stage,cts)
@@ -77,9 +83,9 @@ $(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb $(call src,flow/merge_gds.p
 # CLOCK TREES
 # Insertion delay, skew and tree slew of both clocks on the routed layout, in each mode at each corner.
 CLOCK_CORNERS ?= slow typical fast
-CLOCK_MODES ?= constraints/tpf_func.sdc constraints/tpf_shift.sdc
+CLOCK_MODES ?= $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
-$(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb $(call src,flow/clock_report.tcl $(CLOCK_MODES))
+$(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb $(call src,flow/clock_report.tcl $(LEVEL_SDC))
 	@rm -f $@ $@.part; status=0; \
 	for corner in $(CLOCK_CORNERS); do for sdc in $(CLOCK_MODES); do \
 	  log=$(LAYOUT_BUILD)/clock_$${corner}_$$(basename $$sdc .sdc).log; \
@@ -95,7 +101,7 @@ $(LAYOUT_BUILD)/clock_report.log: $(LAYOUT_BUILD)/final.odb $(call src,flow/cloc
 VIEW_CORNERS ?= slow typical fast
 VIEW_MODES ?= $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
-$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds $(call src,flow/views.tcl $(VIEW_MODES))
+$(VIEWS_BUILD)/tpf.lef: $(LAYOUT_BUILD)/final.gds $(call src,flow/views.tcl $(LEVEL_SDC))
 	@mkdir -p $(VIEWS_BUILD)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(LAYOUT_RUN) -log $(VIEWS_BUILD)/views_$$corner.log flow/views.tcl > /dev/null \

@@ -3,8 +3,9 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # LIBRARIES
-# Slow corner only. Flops and clock gates come from the LVT library alone, logic from all three threshold flavors.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Slow corner only, from the level's kit. Flops and clock gates come from the LVT library alone, logic from all three
+# threshold flavors.
+set lib_dir $::env(SYNTH_KIT)/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
