@@ -1,5 +1,8 @@
+# FUNCTIONAL MODE
+# Read through a level's mode file, which first reads the level's value set: core_period and scan_port_budget.
+
 # CLOCKS
-create_clock -name core_clk -period 1111.1 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,7 +63,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 # RESETS
 # Both resets assert asynchronously, at the reset synchronizers and at the ready and valid output gates.
 # Each is bounded to one period of its own clock, and has no hold check because its release is synchronized.
-set_max_delay 1111.1 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
@@ -69,9 +72,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 # The APB bridge holds address, data and direction stable while its request level passes a synchronizer, and the
 # core holds read data and error while its acknowledge passes one back. Every path between the clocks is therefore
 # bounded to one core_clk period, which keeps the skew of each word well inside the synchronizer latency.
-set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 
 # SCAN
@@ -87,9 +90,9 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
 }
 set scan_apb_in [get_ports {scan_in[0]}]
 set scan_apb_out [get_ports {scan_out[0]}]
-set_input_delay {*}$core_edge -max 555 $scan_core_in
+set_input_delay {*}$core_edge -max $scan_port_budget $scan_core_in
 set_input_delay {*}$core_edge -min 0 $scan_core_in
-set_output_delay {*}$core_edge -max 555 $scan_core_out
+set_output_delay {*}$core_edge -max $scan_port_budget $scan_core_out
 set_output_delay {*}$core_edge -min 0 $scan_core_out
 set_input_delay {*}$apb_edge -max 4000 $scan_apb_in
 set_input_delay {*}$apb_edge -min 0 $scan_apb_in

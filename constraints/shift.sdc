@@ -1,3 +1,7 @@
+# SHIFT MODE
+# Read through a level's mode file, which first reads the level's value set: core_period, the functional period,
+# bounds the paths between the clocks here too.
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
@@ -67,7 +71,7 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[0]}]
 # CROSSINGS
 # No chain crosses between the clocks, and the two test clocks are not balanced against each other. The functional
 # paths between them keep the same bound as in functional mode, one core_clk period, without a hold check.
-set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]

@@ -18,7 +18,14 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+
+# PINS
+# A level that takes the pins of another layout places each one exactly where that layout has it.
+if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
+  source $build/pins.tcl
+} else {
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+}
 
 # INCREMENTAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density

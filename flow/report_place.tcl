@@ -11,6 +11,12 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# PLACEMENT GATE
+# Detailed routing starts only from a placement whose worst setup slack is within the level's target.
+set worst_setup [sta::worst_slack -max]
+puts [format "placement gate: worst setup slack %.1f ps, target %.1f ps, %s" $worst_setup $setup_target_ps \
+  [expr {$worst_setup >= $setup_target_ps ? "met" : "missed"}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # WORST PATHS BY UNIT

@@ -125,3 +125,9 @@ set fill_cells {
 set gds_cells {asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
 set setup_target_ps -56.0
 set gds_allow_empty {fake*}             ;# the SRAM abstracts have no layout
+
+# LEVEL
+# A level other than tpf changes some of these settings in a file of its own.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

@@ -3,6 +3,12 @@
 # changes and not when only its date does (a fresh checkout, a touched file).
 STAMPS := $(BUILD)/stamps
 
+# LEVEL
+# Each level's mode files read its own value set and then the mode constraints that every level shares.
+LEVEL ?= tpf
+LEVEL_SETTINGS = $(wildcard flow/levels/$(LEVEL).tcl)
+LEVEL_SDC = $(addprefix constraints/,$(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(LEVEL)_values.sdc func.sdc shift.sdc)
+
 .PHONY: FORCE
 FORCE:
 
@@ -10,7 +16,7 @@ $(STAMPS)/%.sum: FORCE
 	@mk/stamp.sh $@ $(STAMP_FILES_$*)
 
 STAMP_FILES_rtl          = $(sort $(wildcard rtl/*.sv))
-STAMP_FILES_constraints  = $(sort $(wildcard constraints/*.sdc))
+STAMP_FILES_constraints  = $(LEVEL_SDC)
 STAMP_FILES_synth_script = tools/synth.tcl tools/synth.mk
 STAMP_FILES_flow         = $(sort $(wildcard flow/*.tcl flow/*.py)) tools/layout.mk tools/layout_hooks.tcl
 STAMP_FILES_bench        = $(sort $(wildcard tb/*.sv tb/macros/*.v tb/cells/*.v)) tools/sim.mk
