@@ -1047,6 +1047,150 @@ east strip, bank data across the bank field to the ``dmd_rsp_`` registers, and f
 the north strip into the channels. The frozen design keeps slack on those paths and about 5% of
 free placement area near them for ECO buffers.
 
+Speed grade at 1 GHz
+====================
+
+The level ``tpf_1ghz`` runs the function of ``tpf`` with ``core_clk`` at 1.0 ns, on the revised
+kit, in the same outline and with the same pins. The port budgets stay as they are (444, 611,
+555 and 500 ps), because the wires to the neighbouring tiles keep their length, so a port path
+loses the whole 111 ps of the period inside the block. ``l2_req_ready``, for example, has
+1000 - 33 - 611 = 356 ps from its pin to the slot registers.
+
+Before changing anything we timed the placed and routed databases of signoff-6 at 1.0 ns with
+the revised kit and the functional constraints of ``tpf_1ghz`` (``make plan-paths``, slow corner,
+5% derates). Each xp33 cell took its allowed twin in memory, as in the kit-update ECO, and the
+routed wires were extracted with the revised rules. The placed design misses by 72.0 ps at 47
+endpoints, and the routed one by 107.2 ps at 548 endpoints (TNS -17.5 ns). The figures in this
+section are from the routed design unless marked otherwise.
+
+Every failing class is a cell-delay problem. The wire column below is the RC delay of the nets
+alone and stays under 27 ps in every class. The load of a long wire shows up as delay of its
+driving cell, and we name it where it matters.
+
+SLVT
+----
+
+The synthesis of ``tpf`` could use SLVT up to 32% of the cells, but the layout repair barred
+every ``*_SL`` cell (``dont_use_cells`` in the flow settings), and the routed block holds 48 SLVT
+cells (0.1%). ``tpf_1ghz`` allows SLVT combinational cells in the layout repair as well.
+Registers and clock gates stay LVT, because the revised kit has no SLVT sequential cells.
+
+The plan run also tries this in memory. It moves every logic cell on a failing path to its
+SLVT twin and times again, until nothing fails:
+
+========  ====================  ==========================  ==================
+Database  Cells moved to SLVT   Share of the 54,694 cells   Worst setup slack
+========  ====================  ==========================  ==================
+placed    329, in one round     0.6%                        -72.0 to +4.7 ps
+routed    2,488, in six rounds  4.5%                        -107.2 to +0.1 ps
+========  ====================  ==========================  ==================
+
+SLVT alone therefore closes setup, far within the 32% limit, but with no margin, and it was
+checked for setup at SS only (hold at FF, leakage and the SLVT count after repair are open). We
+fix the deepest classes at their cause as well, so that SLVT is spent on what is left and the
+level keeps a setup margin like the 15 ps to which the kit-update ECO repaired.
+
+Failing classes
+---------------
+
+Cells include the launching register's clock-to-output delay. Stages count cell arcs on the
+worst path. Span is the half perimeter of the box around the worst path's pins.
+
+================================================  =========  ==========  =======  =======  ======  =======
+Class (start, end)                                Endpoints  Worst (ps)  Cells    Wires    Stages  Span um
+================================================  =========  ==========  =======  =======  ======  =======
+Event counters (``u_regs.counter``)               41         -107.2      1039.9   2.3      32      25
+Quad intake lengths (``u_quad_intake``)           38         -98.5       1030.3   3.9      24      18
+Address lanes (``g_lane[*].u_addr_gen``)          93         -97.8       1020.9   11.9     19      78
+Stream predictor Q2 to Q3 (``u_stream_pred``)     20         -84.8       1006.3   7.5      22      10
+Candidate block (``u_stream_pred.cand_``)         13         -80.6       989.1    1.7      21      13
+Fill drain to line state (``u_fill`` to tags)     182        -61.7       959.2    21.3     17      123
+Lanes to duplicate filter                         36         -51.2       967.1    15.2     22      48
+Filter F3 to CAM gate enables (``u_dup_filter``)  8          -47.0       813.4    23.3     22      89
+Bank write data (``wd_in``)                       26         -46.9       936.7    26.0     12      113
+Queue select to request (``u_issue_queue``)       41         -39.5       948.4    16.4     16      45
+``l2_req_ready`` to slot registers                20         -18.3       293.9    11.1     8       48
+Fill count (``u_fill.fills_held``)                1          -11.7       926.2    12.3     17      62
+``core_rst_n`` to port gates                      1          -11.0       412.0    28.5     9       247
+Queue to filter (``buffer_head``)                 28         -9.4        927.4    9.3      19      20
+Cancel compare (miss or redirect to queue)        0          +24.3       885.7    14.4     14      63
+Hit data, D5 register to east port                0          +33.8       375.2    17.8     3       84
+Hit data, bank registers to D5                    0          +491.1      380.3    39.3     4       71
+================================================  =========  ==========  =======  =======  ======  =======
+
+Causes and fixes
+----------------
+
+RTL fixes keep every port's cycle behaviour exactly, and an equivalence check proves them against the RTL
+of ``tpf``. A fix by synthesis structure changes how the tool builds the same logic.
+
+- Event counters. Each of the ten 32-bit counters adds a step of up to 6 bits. Synthesis built
+  a ripple carry, an AND and OR chain of about 30 gates at 20 to 45 ps each from bit 0 to bit 31
+  (behind five full adders where the step has several bits). The fix is synthesis structure: a parallel-prefix incrementer for
+  the upper 26 bits needs five prefix levels, about 10 gates or 400 ps, in place of the 1,040 ps
+  chain. SLVT then is not needed here.
+- Quad intake lengths. The squared axis lengths (``q2_length_x``, 36 bits) end in a ripple of
+  full adders (``FAx1`` carry and sum arcs at 45 to 100 ps). The fix is synthesis structure: a
+  compressor tree with a prefix final adder, which also takes the adds of the two squares.
+- Address lanes. The worst path runs from ``cand_desc`` to ``a1_mip_terms``. A0 selects the
+  candidate's descriptor among 16 (an ``OR3`` with a fanout of 21, 81 ps), forms 15 exponents
+  from ``W_LOG2``, ``H_LOG2`` and the level, decodes each to a one-hot term and ORs the 15 terms.
+  In the placed design the worst lane path is instead A1's three-operand add into
+  ``a2_block_offset`` (-56.3 ps). The fix is RTL: since the exponents fall by two and then by one,
+  ``mip_terms`` is a mask of every second bit between two bounds ORed with a contiguous mask,
+  which a comparison of each bit position with bounds from ``W_LOG2``, ``H_LOG2`` and the LOD
+  gives in about six gates. A1 takes a carry-save stage and a prefix adder by synthesis
+  structure.
+- Stream predictor Q2 to Q3. The forwarding select ``q2_from_q3`` fans out to about 60 loads
+  through two stages (140 ps), and the Q3 delta subtract is a ripple of full adders. The one-cycle
+  confidence update leaves no room for a stage. The fix is RTL: Q3 computes the delta from both
+  sources in parallel and selects after the subtract, so the select reaches a 2-input mux only.
+  Sizing of the select tree and SLVT cover the rest.
+- Candidate block. ``cand_bx`` and ``cand_by`` of lane 1 are a three-operand 20-bit add (block,
+  lead and step), built as a ripple of 12 full adders (33 to 56 ps each). The fix is synthesis
+  structure: one carry-save stage and a prefix adder, about 500 ps in place of 990 ps.
+- Fill drain to line state. The drained entry's set and way (``read_select``) are decoded to the
+  256 ``line_valid`` flops through trees of fanout 11 to 16, 123 um from the north strip to the
+  tags. Registering the decode would make a line VALID one cycle later and move a hit, so it is
+  not allowed. The fix is synthesis structure (decode set and way apart and AND them at each
+  flop) and placement of the decode beside the ``line_valid`` flops, then SLVT.
+- Lanes to duplicate filter, and filter F3 to the CAM gates. Each lane's ``out_addr`` fans out to
+  the 16 CAM comparators and the other lanes through buffers of fanout 32 to 35, and the F3 drop
+  compare drives the 16 entry clock-gate enables (fanout 48). The fix is sizing: one driver per
+  group of four comparators by register duplication in synthesis, then SLVT.
+- Bank write data. ``read_select`` of the fill buffer drives the 512-bit read mux of the four banks
+  through seven buffer and inverter levels (fanout up to 25, about 490 ps), and two hold cells (``HB4xp67``,
+  ``HB3xp67``, 248 ps) stand in front of ``wd_in[10]``. The fix is RTL: four copies of
+  ``read_select``, one per bank, loaded with the same value and placed in each bank channel. The
+  hold repair at the fast corner must then pad only the bits that need it, within the setup
+  slack that remains. The bank pins have a typical-only view, so these figures are estimates.
+- Queue select to request. The oldest WAIT slot among 32 selects a 48-bit request word through
+  buffers of fanout 11 to 27. The fix is synthesis structure: a one-hot AND-OR select with the
+  select buffered per 8-bit slice, then SLVT.
+- ``l2_req_ready`` to the slot registers. After 611 ps outside, the pin reaches ``slot_live`` and
+  ``slot_sent`` through an input buffer, the accept gate, a buffer of fanout 31 and five gates
+  of each slot's next state (294 ps of cells against the 356 ps inside). The fix is synthesis
+  structure: each slot's next state computed for ready high and ready low, and a 2-input mux
+  selected by the buffered ready, about 150 ps.
+- Fill count and queue to filter. ``fills_held`` is a ripple count from ``read_select``, and
+  ``buffer_head`` waits for a queue-full compare with a fanout of 45. Both close with SLVT and
+  sizing.
+- ``core_rst_n`` to the port gates. The reset is bounded to one period, and the output budget
+  of 555 ps leaves 445 ps for the 247 um from the south-west corner to the ``l2_fill_credit``
+  gate at the north edge. The repair built nine stages (412 ps), three of them ``HB1xp67``
+  delay cells used as slew buffers. The fix is placement and sizing: a straight repeater line of large
+  buffers on M6 and M7 from the pin to the north-edge gates, with no delay cells.
+- Cancel compare (met by 24.3 ps, failing by 14.3 ps in the placed design). ``miss_addr`` reaches
+  the 32 slot comparators through an ``HB1xp67`` delay cell (92 ps) and buffers of fanout 47 and
+  34, and the compare reduces through two ``OR5x1`` (193 ps, one of them driving 8.4 fF). The
+  fix is sizing: a real buffer tree and 2-input reduction gates. Its margin is small enough to
+  watch after every change.
+- Hit data. The bank registers reach D5 with 491 ps to spare, although the wire across the bank
+  field loads one ``BUFx2`` with 31 fF (128 ps, 253 ps slew). The D5 register to the east pin
+  meets by only 33.8 ps: ``dmd_rsp_data[39]`` lies 84 um of path from its pin and its
+  ``SDFHx1`` drives 16.9 fF (156 ps). The fix is placement of each D5 register by its pin, as
+  the port budgets require, and a stronger flop where the wire stays long.
+
 Targets
 =======
 
