@@ -470,6 +470,24 @@ scheme = "qualified"
 from = ["u_regs.cfg_rdata", "u_regs.cfg_err"]
 reason = "held from the acknowledge until the request falls; the bridge loads them only when its acknowledge synchronizer rises"
 
+# FAULTS
+# The ECO's own checks, each given the fault that it exists to find. A build step damages sign-off's copy of a built
+# file in place, by a relative path, so the real build folder is never written.
+[[fault]]
+name = "xp33_gate_in_eco_netlist"
+build = "python3 tests/faults/plant_banned_cell.py build/eco/final.v build/eco/final.v"
+command = "make banned-cells BANNED_NETLIST=build/eco/final.v"
+says = "FAIL banned-cells: 1 banned"
+needs = ["build/eco/final.v"]
+
+# -o keeps make from rebuilding the revised kit over the damaged copy.
+[[fault]]
+name = "banned_cell_left_in_kit"
+build = "python3 tests/faults/restore_banned_cell.py $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz build/kit/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"
+command = "make -o build/kit/setRC.tcl kit-compare"
+says = "banned cells left"
+needs = ["build/kit/*"]
+
 # HAND-OFF VIEWS
 # make eco-views-commit copies these from the views just built.
 [[rebuilt]]

@@ -247,8 +247,10 @@ def main():
             try:
                 if not os.path.isfile(revised):
                     raise KitError(f"{revised}: missing")
+                # A copy of the kit may make the link absolute, so where it leads is compared rather than its text.
                 if os.path.islink(installed) and not os.path.isabs(os.readlink(installed)):
-                    if not os.path.islink(revised) or os.readlink(revised) != os.readlink(installed):
+                    sibling = os.path.join(os.path.dirname(revised), os.readlink(installed))
+                    if not os.path.islink(revised) or os.path.realpath(revised) != os.path.realpath(sibling):
                         raise KitError(f"{revised}: should link to {os.readlink(installed)} like the installed file")
                     other_files += 1
                 elif relative.startswith("lib") and re.search(r"\.lib(\.gz)?$", name):
