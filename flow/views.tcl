@@ -34,20 +34,10 @@ if {[info exists ::env(VIEW_SDC)]} {
 } else {
 
   # CONSTRAINTS WITHOUT DRIVERS
-  # A timing model would count the ports' driving cell into every arc, so its constraints leave that line out.
-  set source [open $::env(LAYOUT_SDC)]
-  set text [read $source]
-  close $source
-  set model_sdc $views/tpf_model_$corner.sdc
-  set sink [open $model_sdc w]
-  foreach line [split $text \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-      puts $sink $line
-    }
-  }
-  close $sink
+  # A timing model would count the ports' driving cell into every arc, so the mode constraints leave it out here.
+  set ::timing_model 1
   set ::clock_tree_built 1
-  read_sdc $model_sdc
+  read_sdc $::env(LAYOUT_SDC)
 
   # TIMING VIEWS
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
