@@ -22,12 +22,14 @@ bench-signoff:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
-# The sign-off command and our own checks run on the frozen block, then on its kit-update ECO. Every step runs,
-# and any one failing fails the target. SIGNOFF_FLAGS=--release applies the release bars.
+# The sign-off command and our own checks run on the frozen block, on its kit-update ECO, and on the 1 GHz speed
+# grade. Every step runs, and any one failing fails the target. SIGNOFF_FLAGS=--release applies the release bars;
+# G1_SIGNOFF_FLAGS gives the speed grade its own.
 SIGNOFF_FLAGS ?=
+G1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_CFG := signoff/tpf_eco.toml
 
-signoff: finish views eco eco-views
+signoff: finish views eco eco-views 1ghz-finish 1ghz-views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v || status=1; \
@@ -38,6 +40,8 @@ signoff: finish views eco eco-views
 	$(MAKE) --no-print-directory equiv-eco > $(BUILD)/eco/equiv.log 2>&1 \
 	  && echo "PASS equiv-eco: ECO netlist equivalent to the RTL" \
 	  || { tail -20 $(BUILD)/eco/equiv.log; echo "FAIL equiv-eco: see $(BUILD)/eco/equiv.log"; status=1; }; \
+	signoff run $(G1_SIGNOFF_CFG) $(G1_SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory 1ghz-own-checks || status=1; \
 	exit $$status
 
 clean:

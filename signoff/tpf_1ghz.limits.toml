@@ -1,0 +1,87 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+# Speed grade at 1 GHz: the block of tpf, on the revised kit, in the same outline and with the same pins.
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# The macro powers of the specification, scaled from 900 MHz to 1 GHz.
+[power.macro_mw]
+fakeram_256x128 = 5.556
+fakeregfile_128x64 = 2.222
+fakeram7_64x28 = 0.667
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["apb_pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# PORTS
+# The texture processor's side of each port keeps the figure that it has at 900 MHz, because the tile is a
+# drop-in and the wires to its neighbours don't shorten with the clock.
+[[timing.port]]
+name = ["quad_*", "dmd_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["l2_*"]
+modes = ["func"]
+input_ns = [0.0, 0.611]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["dmd_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# THROUGHPUT
+# 64 bytes a cycle less 5%; at 1 GHz, 60.8 GB/s.
+[[goal]]
+figure = "bench_bank_bytes_per_cycle"
+min = 60.8
+
+# OUTLINE
+# The outline of tpf: die 178.254 x 142.830 um (core 176.094 x 140.670 um).
+[[goal]]
+figure = "die_area_um2"
+min = 25400
+max = 25470
