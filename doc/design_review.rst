@@ -248,3 +248,66 @@ reason for the RTL change that fixes it.
      - crossing check on the synthesized netlist in its floorplan: ``core_rst_n`` reaches only
        its two synchronizer flops and no crossing is unlisted. The previous RTL without the
        entry gives 2,209 unlisted crossings.
+
+Speed grade review
+==================
+
+The plan for the 1 GHz speed grade (level ``tpf_1ghz``) was reviewed before its work began. The
+findings below were settled in the work order and are covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - The ``core_clk`` port budgets were scaled by 0.9. The tile is a drop-in, so the wires to
+       its neighbours keep their length, and ``l2_req_ready`` into the slot registers could
+       close against 550 ps outside and miss at integration against the unchanged 611 ps.
+     - serious
+     - The level keeps tpf's budgets (444, 611, 555 and 500 ps). The integration notes list the
+       budgets that the texture processor must meet at 1 GHz.
+     - sign-off's ``slack`` port items at ``tpf_1ghz``, and the integration notes
+   * - SG-2
+     - The period, the budgets, the SLVT permission and an RTL fix would sit in files that
+       ``tpf`` builds from. A change there moves tpf's layout and makes tpf_eco's ``[frozen]``
+       except list stale, and the record check's 2% tolerance can hide it.
+     - serious
+     - Every difference of ``tpf_1ghz`` is in files of its own: its value set and mode files in
+       ``constraints/``, its settings in ``flow/levels/``, its design JSON in ``designs/``. The
+       shared scripts were generalized, and tpf's synthesized netlist and final DEF and
+       tpf_eco's netlist and DEF were compared by hash with the release 1.0 build.
+     - hash comparison in runs/1ghz-1.rst and in the release 1.1 record
+   * - SG-3
+     - An RTL fix behind a parameter is never checked at ``tpf_1ghz``, because the bench does
+       not override parameters. The locked bench also takes each demand response exactly 5
+       cycles after acceptance, so an added demand stage fails it.
+     - serious
+     - The level selects its RTL through its own design JSON. No RTL change was needed: the
+       level's design JSON names the RTL files of ``tpf``, so every check at the level reads
+       the RTL that it builds.
+     - bench, coverage, mutants and equivalence at ``tpf_1ghz`` in its sign-off run
+   * - SG-4
+     - Values derived from 1,111 ps stay behind: the one-period reset and crossing bounds in
+       both modes, the 555 ps scan port budget, the design JSON's clock, the simulation period
+       of the own checks, the placement gate, the grid trial's macro powers and the
+       port-register window of the clock tree.
+     - serious
+     - The level's value set holds the period and the scan port budget, and the mode
+       constraints, the flow settings (placement gate, macro powers) and the simulation
+       period of the own checks take them from there. The design JSON's clock is 1.0 ns. The
+       clock tree script has no period-dependent window, so nothing there was left at
+       1,111 ps.
+     - sign-off at ``tpf_1ghz``, and the level's files
+   * - SG-5
+     - The fallback lets ``tpf_1ghz`` stay open after three attempts, but ``--release`` allows
+       nothing open. The locked pending row ``*`` would also let a regression of ``tpf`` or
+       ``tpf_eco`` be listed.
+     - serious
+     - ``make signoff`` gives the speed grade its own flags (``G1_SIGNOFF_FLAGS``). No pending
+       row may name ``tpf`` or ``tpf_eco``.
+     - release run record

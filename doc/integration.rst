@@ -10,35 +10,43 @@ Guillemot-TPF interface.
 Hand-off views
 ==============
 
-Two levels are delivered: the signed-off block (``tpf``, run signoff-6) and its kit-update ECO on
-the revised kit (``tpf_eco``, run eco-1). ``make signoff`` builds and checks both from a clean
-checkout, and each set of views comes from its own target.
+Three levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
+the revised kit (``tpf_eco``, run eco-1), and the 1 GHz speed grade on the revised kit
+(``tpf_1ghz``, run 1ghz-1). ``make signoff`` builds and checks all three from a clean checkout,
+and each set of views comes from its own target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - View
      - Signed-off block (``make views``)
      - ECO (``make eco-views``)
+     - 1 GHz (``make 1ghz-views``)
    * - GDS
      - ``build/views/tpf.gds``
      - ``build/views-eco/tpf.gds``
+     - ``build/1ghz/views/tpf.gds``
    * - LEF abstract
      - ``tpf.lef``, committed in ``views/``
      - ``tpf.lef``, committed in ``views/eco/``
+     - ``tpf.lef``, committed in ``views/1ghz/``
    * - Liberty, slow, typical and fast
      - ``tpf_slow.lib``, ``tpf_typical.lib``, ``tpf_fast.lib``, committed
      - the same names, committed, timed with the revised kit
+     - the same names, committed, timed with the revised kit at 1 GHz
    * - Netlist
      - ``tpf.v``, after routing, with the scan chains
+     - ``tpf.v``
      - ``tpf.v``
    * - SPEF, one per corner
      - ``tpf_slow.spef``, ``tpf_typical.spef``, ``tpf_fast.spef``
      - the same, extracted with the revised rules
+     - the same, extracted with the revised rules
    * - SDC, one per mode
      - ``tpf_func.sdc``, ``tpf_shift.sdc``
      - the same
+     - ``tpf_1ghz_func.sdc``, ``tpf_1ghz_shift.sdc``
 
 Each Liberty view is written in a session with only its corner loaded, from constraints without
 the ports' driving cell, so the fast view carries the fast clock-to-output and the views do not
@@ -260,6 +268,54 @@ sign-off's ``frozen`` check compares with the signed-off database. It changes th
 
 The ECO's views replace the signed-off block's where the texture processor moves to the
 revised kit.
+
+1 GHz speed grade
+=================
+
+``tpf_1ghz`` is the same function with ``core_clk`` at 1.0 ns, built on the revised kit from
+synthesis on. It is a drop-in for ``tpf``: the outline, the pins and their order on each edge
+are those of tpf's final layout, which sign-off's ``frozen`` check compares, and the macros
+stand where they stand in ``tpf``. A texture processor that takes it changes nothing in its
+floorplan. It changes the following:
+
+- It reads the views of ``views/1ghz/`` in place of ``views/``, and times ``core_clk`` at
+  1.0 ns. ``apb_pclk`` stays at 100 MHz, and shift mode at 100 MHz.
+- Its side of each port keeps the budget that it has at 900 MHz, because the wires to the
+  neighbouring tiles keep their length. The tile has less time inside, as below (1,000 ps less
+  33 ps of setup uncertainty less the budget).
+- It balances its clock to the tile's insertion delay at 1 GHz (run 1ghz-1): 294 to 324 ps slow,
+  214 to 240 ps typical and 168 to 194 ps fast, with 30 ps of skew at the slow corner.
+- It budgets 86.6 mW for the tile at the workload (77.7 mW at 900 MHz, run 1ghz-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Ports at 1 GHz
+     - Input delay
+     - Output delay
+     - Inside the tile
+   * - ``quad_*``, ``dmd_req_*``
+     - 444 ps
+     - 444 ps
+     - 523 ps
+   * - ``dmd_rsp_*``
+     -
+     - 500 ps
+     - 467 ps
+   * - ``l2_req_*``, ``l2_fill_*``
+     - 611 ps
+     - 555 ps
+     - 356 ps in, 412 ps out
+   * - ``apb_*``
+     - 4 ns
+     - 4 ns
+     - 5,967 ps
+
+Sign-off of run 1ghz-1 gives +21.5 ps of setup slack at the slow corner and +10.8 ps of hold
+slack, with the hold repair of ``tpf`` (10 ps on extracted wires), so the margin for flat timing
+at the texture processor is the same as for ``tpf``. SLVT cells are 5.2% of the standard cells,
+all of them logic.
 
 Estimates
 =========

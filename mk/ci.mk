@@ -1,6 +1,6 @@
 # Landing checks, in the order that CI runs them. Each step logs to build/ci/.
 
-CI_STEPS ?= function kit place equiv early floorplan
+CI_STEPS ?= function function-1ghz kit place equiv early floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -17,6 +17,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function: bench-signoff
+ci-function-1ghz: 1ghz-bench-signoff
 ci-kit: kit-compare-test
 ci-place: place
 ci-equiv: equiv-place

@@ -34,3 +34,11 @@ VIEWS_COMMITTED = tpf.lef tpf_slow.lib tpf_typical.lib tpf_fast.lib
 views-commit: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_BUILD)/,$(VIEWS_COMMITTED)) views/
+
+# POWER BY PART
+# Sign-off's power figures of each level's last run, split into clock tree, registers, logic and macros.
+POWER_RUNS ?= tpf tpf_eco tpf_1ghz
+
+.PHONY: power-split
+power-split:
+	@$(PYTHON) flow/power_split.py $(foreach run,$(POWER_RUNS),$(run)=$(BUILD)/signoff/$(run)/report.json)

@@ -23,7 +23,7 @@ G1_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1
 	@$(G1_MAKE) $*
 
 # OWN CHECKS
-G1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final
+G1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final macro-places
 
 1ghz-own-checks: $(KIT_BUILD)/setRC.tcl $(LAYOUT_BUILD)/final.odb
 	@$(G1_MAKE) own-checks OWN_CHECK_LIST="$(G1_OWN_CHECKS)" SCAN_NETLIST=$(G1_BUILD)/layout/final.v \
@@ -33,3 +33,14 @@ G1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells eq
 1ghz-views-commit: 1ghz-views
 	@mkdir -p views/1ghz
 	cp $(addprefix $(G1_BUILD)/views/,$(VIEWS_COMMITTED)) views/1ghz/
+
+# FUNCTION
+# The level's bench, coverage and mutants, as sign-off runs them at 1 GHz.
+1ghz-bench-signoff:
+	signoff run $(G1_SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-1ghz -j $(THREADS)
+
+# MACRO PLACES
+# The macros keep the places that tpf's floorplan gave them.
+.PHONY: macro-places
+macro-places:
+	@$(PYTHON) flow/macro_places.py $(PIN_SOURCE) $(LAYOUT_BUILD)/final.def
