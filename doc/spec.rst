@@ -1191,6 +1191,41 @@ of ``tpf``. A fix by synthesis structure changes how the tool builds the same lo
   ``SDFHx1`` drives 16.9 fF (156 ps). The fix is placement of each D5 register by its pin, as
   the port budgets require, and a stronger flop where the wire stays long.
 
+What the level does
+-------------------
+
+We first applied the two fixes that need no change to the RTL: synthesis at the level's own
+period on the revised kit, which maps every class above for 1,000 ps in place of 1,111 ps, and
+SLVT logic cells in the layout repair. The flow, floorplan, pins and macro places stay those of
+``tpf``. Run 1ghz-1 met every class with these alone, so none of the RTL changes above was made,
+and the level builds the RTL of ``tpf`` unchanged. Synthesis gave 41,353 cells with 4.9% SLVT,
+and the routed block holds 5.2% SLVT, all of it logic.
+
+The table compares the worst path of each class on the routed databases, both timed by
+``make plan-paths`` at 1.0 ns with the revised kit: tpf's layout of release 1.0, and the layout of
+run 1ghz-1. A class is the set of endpoints whose own worst path starts and ends as named, so a
+class that is met on ``tpf_1ghz`` can show a path other than the one that failed on ``tpf``.
+
+================================  ==============  ==============  ========================
+Class                             tpf at 1 GHz    tpf_1ghz        Cells on the worst path
+================================  ==============  ==============  ========================
+Event counters                    -107.2 ps       +72.8 ps        1039.9 to 828.1 ps
+Address lanes                     -97.8 ps        +31.5 ps        1020.9 to 876.5 ps
+Candidate block                   -80.6 ps        +19.1 ps        989.1 to 895.2 ps
+Bank write data                   -46.9 ps        +69.9 ps        936.7 to 804.8 ps
+``l2_req_ready`` to the slots     -18.3 ps        +59.8 ps        293.9 to 196.6 ps
+``core_rst_n`` to the port gates  -11.0 ps        +45.1 ps        412.0 to 368.1 ps
+Hit data, D5 to the east port     +33.8 ps        +97.9 ps        375.2 to 319.6 ps
+Hit data, banks to D5             +491.1 ps       +624.2 ps       380.3 to 246.7 ps
+Every other endpoint              -98.5 ps        +8.9 ps
+================================  ==============  ==============  ========================
+
+The quad intake lengths, the stream predictor's Q2 to Q3 paths, the fill drain to the line
+state and the queue paths are among the other endpoints, all of which meet by at least 8.9 ps.
+The cancel compare is in that group too: its class on ``tpf_1ghz`` holds only scan-input
+endpoints, because the compare no longer gives any slot register its worst path. Sign-off of
+run 1ghz-1 reads +21.5 ps of setup slack.
+
 Targets
 =======
 

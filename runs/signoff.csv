@@ -35,6 +35,42 @@ tpf,setup_slack_ns,0.030864
 tpf,synth_cells,41254
 tpf,timed_endpoints,48564
 tpf,wire_length_um,381192
+tpf_1ghz,bench_allocations_per_cycle,0.437
+tpf_1ghz,bench_apb_access_pclk_cycles,6
+tpf_1ghz,bench_bank_bytes_per_cycle,64.03
+tpf_1ghz,bench_burst_allocations,16
+tpf_1ghz,bench_burst_allocations_per_cycle,0.517
+tpf_1ghz,bench_burst_ready_low_cycles,21
+tpf_1ghz,bench_cycles,7441
+tpf_1ghz,bench_demand_responses,1728
+tpf_1ghz,bench_demands_per_cycle,0.563
+tpf_1ghz,bench_dr2_candidates_per_allocation,5.4
+tpf_1ghz,bench_dr2_steady_allocations,80
+tpf_1ghz,bench_fill_burst_fills_per_cycle,1
+tpf_1ghz,bench_fills_per_cycle,0.438
+tpf_1ghz,bench_hit_latency_max,5
+tpf_1ghz,bench_hits_per_cycle,0.562
+tpf_1ghz,bench_l2_issues_per_cycle,0.438
+tpf_1ghz,bench_predictions_per_cycle,1.357
+tpf_1ghz,bench_quads_per_cycle,1
+tpf_1ghz,bench_queue_full_blocks,72
+tpf_1ghz,bench_starved_fill_credit_cycles,16
+tpf_1ghz,bench_starved_fill_cycles,16
+tpf_1ghz,bench_window_end_ns,3719.3
+tpf_1ghz,bench_window_start_ns,1718.2
+tpf_1ghz,cell_area_um2,8067.96
+tpf_1ghz,core_area_um2,24771.1
+tpf_1ghz,die_area_um2,25460
+tpf_1ghz,excepted_endpoints,4472
+tpf_1ghz,exceptions,16
+tpf_1ghz,hold_slack_ns,0.010787
+tpf_1ghz,max_delays_ns,11
+tpf_1ghz,period_ns,1
+tpf_1ghz,power_mw,86.566
+tpf_1ghz,setup_slack_ns,0.021528
+tpf_1ghz,synth_cells,41340
+tpf_1ghz,timed_endpoints,48564
+tpf_1ghz,wire_length_um,377667
 tpf_eco,bench_allocations_per_cycle,0.438
 tpf_eco,bench_apb_access_pclk_cycles,6
 tpf_eco,bench_bank_bytes_per_cycle,63.97
