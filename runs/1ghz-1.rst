@@ -5,7 +5,8 @@ Level ``tpf_1ghz`` is the RTL of ``tpf`` built at 1.0 ns on the revised kit, in 
 and macro places. This first attempt applies the two fixes of the specification's speed-grade section that
 need no RTL change: synthesis at the level's own period, and SLVT logic cells in the layout repair. Everything
 else (floorplan, grid, scan, clock tree, routing, hold repair to 10 ps on extracted wires, fill) is tpf's flow.
-Working checkout at commit 1386ff8, 8 threads for the layout and 10 for sign-off::
+The layout was built in the working checkout from the inputs of commit 26ddb25, and signed off at commit 1386ff8,
+8 threads for the layout and 10 for sign-off::
 
    make 1ghz-finish 1ghz-views 1ghz-place-report 1ghz-own-checks
    signoff run signoff/tpf_1ghz.toml --record
