@@ -6,7 +6,7 @@ ECO_BUILD ?= build/eco
 ECO_KIT ?= build/kit
 ECO_THREADS ?= 4
 ECO_HOOKS ?= tools/eco_hooks.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/settings.tcl flow/libraries.tcl flow/checks.tcl flow/modes.tcl $(LEVEL_SDC)
+ECO_SCRIPTS = flow/eco.tcl flow/revised_cells.tcl flow/settings.tcl flow/libraries.tcl flow/checks.tcl flow/modes.tcl $(LEVEL_SDC)
 
 ECO_RUN = ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_BASE_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
   ECO_HOOKS=$(ECO_HOOKS) PLATFORM_DIR=$(ECO_KIT) $(LAYOUT_TOOL) -threads $(ECO_THREADS) -no_splash -exit
