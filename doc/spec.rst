@@ -1105,7 +1105,7 @@ Address lanes (``g_lane[*].u_addr_gen``)          93         -97.8       1020.9 
 Stream predictor Q2 to Q3 (``u_stream_pred``)     20         -84.8       1006.3   7.5      22      10
 Candidate block (``u_stream_pred.cand_``)         13         -80.6       989.1    1.7      21      13
 Fill drain to line state (``u_fill`` to tags)     182        -61.7       959.2    21.3     17      123
-Lanes to duplicate filter                         36         -51.2       967.1    15.2     22      48
+Lanes to duplicate filter                         36         -51.1       969.0    13.3     22      48
 Filter F3 to CAM gate enables (``u_dup_filter``)  8          -47.0       813.4    23.3     22      89
 Bank write data (``wd_in``)                       26         -46.9       936.7    26.0     12      113
 Queue select to request (``u_issue_queue``)       41         -39.5       948.4    16.4     16      45

@@ -5,7 +5,6 @@ set build $::env(ECO_BUILD)
 
 # ECO SETTINGS
 set banned_patterns {*xp33*}          ;# every Vt; the SLVT sequential library is empty in the revised kit
-set twin_vt_order {L {L R} R {R L} SL {SL L R}}
 set eco_slew_margin 10                ;# percent, the router's extraction reads a few percent off sign-off's
 set eco_cap_margin 10                 ;# percent
 set eco_setup_margin 15.0             ;# ps, the extra capacitance left the frozen layout 2 ps of setup slack
@@ -24,28 +23,7 @@ if {[llength $banned_cells]} {
   set_dont_use $banned_cells
 }
 
-# Functions that the revised kit has in no drive at all are built from two allowed cells. The helper drives the
-# pin marked @ of an inverting gate, which keeps the instance name and the output net.
-set split_cells {
-  A2O1A1I {AND2x2 {A A1 B A2} OAI21xp5 {A1 @ A2 B B C}}
-  AOI311 {AND2x2 {A A1 B A2} AOI211xp5 {A1 @ A2 A3 B B C C}}
-  AOI32 {AND3x1 {A A1 B A2 C A3} AOI21xp5 {A1 B1 A2 B2 B @}}
-  OAI311 {OR3x1 {A A1 B A2 C A3} NAND3x1 {A @ B B1 C C1}}
-  OAI32 {OR3x1 {A A1 B A2 C A3} OAI21xp5 {A1 B1 A2 B2 B @}}
-}
-
-# CELL NAMES
-# ASAP7 names a cell FUNCTION, x, DRIVE, a variant and the Vt (INVxp33_ASAP7_75t_R, ICGx5p33DC_ASAP7_75t_L).
-proc cell_parts {name} {
-  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$} $name -> function drive variant vt]} {
-    return {}
-  }
-  set drive [string map {p .} $drive]
-  if {[string index $drive 0] eq "."} {
-    set drive 0$drive
-  }
-  return [list $function $drive $variant $vt]
-}
+source $::env(FLOW_DIR)/revised_cells.tcl
 
 proc signal_pins {master} {
   global signal_pin_cache

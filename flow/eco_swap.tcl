@@ -51,33 +51,6 @@ foreach class [lsort [dict keys $classes]] {
 }
 note "banned instances: [llength $banned]"
 
-# TWINS
-# The twin is the weakest allowed drive above the banned one, of the same function and variant, in the same Vt
-# where the kit has one.
-proc find_twin {name allowed} {
-  global twin_vt_order
-  lassign [cell_parts $name] function drive variant vt
-  foreach twin_vt [dict get $twin_vt_order $vt] {
-    set best ""
-    set best_drive Inf
-    dict for {candidate value} $allowed {
-      set parts [cell_parts $candidate]
-      if {[lindex $parts 0] ne $function || [lindex $parts 2] ne $variant || [lindex $parts 3] ne $twin_vt} {
-        continue
-      }
-      set candidate_drive [lindex $parts 1]
-      if {$candidate_drive >= $drive && $candidate_drive < $best_drive} {
-        set best $candidate
-        set best_drive $candidate_drive
-      }
-    }
-    if {$best ne ""} {
-      return $best
-    }
-  }
-  return ""
-}
-
 set twins {}
 foreach inst $banned {
   set name [[$inst getMaster] getName]
@@ -94,38 +67,6 @@ foreach inst $banned {
   }
   dict set twins $name $twin
   puts "twin $name -> [expr {$twin eq "" ? "split ([dict get $split_cells $function])" : $twin}]"
-}
-
-# SPLIT CELLS
-proc split_cell {inst recipe index vt} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  lassign $recipe helper_cell helper_pins gate_cell gate_pins
-  set helper [odb::dbInst_create $block [$db findMaster ${helper_cell}_ASAP7_75t_$vt] eco_split_$index]
-  set gate [odb::dbInst_create $block [$db findMaster ${gate_cell}_ASAP7_75t_$vt] eco_split_gate_$index]
-  set net [odb::dbNet_create $block eco_split_net_$index]
-  [$helper findITerm Y] connect $net
-  foreach {pin from} $helper_pins {
-    [$helper findITerm $pin] connect [[$inst findITerm $from] getNet]
-  }
-  foreach {pin from} $gate_pins {
-    if {$from eq "@"} {
-      [$gate findITerm $pin] connect $net
-    } else {
-      [$gate findITerm $pin] connect [[$inst findITerm $from] getNet]
-    }
-  }
-  [$gate findITerm Y] connect [[$inst findITerm Y] getNet]
-  lassign [$inst getLocation] x y
-  foreach new [list $helper $gate] {
-    $new setOrient [$inst getOrient]
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  odb::dbInst_destroy $inst
-  $gate rename $name
-  return [list $helper $gate]
 }
 
 # SWAP

@@ -12,28 +12,9 @@ set db [ord::get_db]
 
 # REVISED CELLS
 # The frozen layouts still hold xp33 cells, which the revised kit has no Liberty for, and a path through a cell
-# without Liberty would not be timed at all. Each takes its allowed twin in memory, as the kit-update ECO swapped
-# them: the weakest allowed drive above it, of the same function and variant, in the same Vt where one exists.
-# Five functions exist in xp33 only, and each of those gates is rebuilt from two allowed cells.
-set split_recipes {
-  A2O1A1I {AND2x2 {A A1 B A2} OAI21xp5 {A1 @ A2 B B C}}
-  AOI311 {AND2x2 {A A1 B A2} AOI211xp5 {A1 @ A2 A3 B B C C}}
-  AOI32 {AND3x1 {A A1 B A2 C A3} AOI21xp5 {A1 B1 A2 B2 B @}}
-  OAI311 {OR3x1 {A A1 B A2 C A3} NAND3x1 {A @ B B1 C C1}}
-  OAI32 {OR3x1 {A A1 B A2 C A3} OAI21xp5 {A1 B1 A2 B2 B @}}
-}
-set vt_order {L {L R} R {R L} SL {SL L R}}
-
-proc cell_parts {name} {
-  if {![regexp {^(.+?)x(p?[0-9]+(?:p[0-9]+)?)([A-Za-z]*)_ASAP7_75t_(L|R|SL)$} $name -> function drive variant vt]} {
-    return {}
-  }
-  set drive [string map {p .} $drive]
-  if {[string index $drive 0] eq "."} {
-    set drive 0$drive
-  }
-  return [list $function $drive $variant $vt]
-}
+# without Liberty would not be timed at all. Each takes its allowed twin in memory, or is rebuilt from two cells,
+# as the kit-update ECO does.
+source $::env(FLOW_DIR)/revised_cells.tcl
 
 # Fill, decap and tap cells have no signal pins and need no Liberty.
 proc is_logic {master} {
@@ -50,10 +31,7 @@ proc is_logic {master} {
 
 set allowed {}
 foreach cell [get_lib_cells */*] {
-  set parts [cell_parts [get_name $cell]]
-  if {[llength $parts]} {
-    dict set allowed [get_name $cell] $parts
-  }
+  dict set allowed [get_name $cell] 1
 }
 
 set twins {}
@@ -62,27 +40,11 @@ set rebuilt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {![is_logic $master] || [get_lib_cells -quiet */$name] ne ""} {
+  if {![is_logic $master] || [dict exists $allowed $name]} {
     continue
   }
-  lassign [cell_parts $name] function drive variant vt
   if {![dict exists $twins $name]} {
-    set twin ""
-    foreach twin_vt [dict get $vt_order $vt] {
-      set best_drive Inf
-      dict for {candidate parts} $allowed {
-        lassign $parts other_function other_drive other_variant other_vt
-        if {$other_function eq $function && $other_variant eq $variant && $other_vt eq $twin_vt
-            && $other_drive >= $drive && $other_drive < $best_drive} {
-          set twin $candidate
-          set best_drive $other_drive
-        }
-      }
-      if {$twin ne ""} {
-        break
-      }
-    }
-    dict set twins $name $twin
+    dict set twins $name [find_twin $name $allowed]
   }
   set twin [dict get $twins $name]
   $inst setDoNotTouch 0
@@ -91,35 +53,11 @@ foreach inst [$block getInsts] {
     incr swapped
     continue
   }
-
-  # The helper drives the pin marked @ of the inverting gate, which keeps the instance and its output net.
-  if {![dict exists $split_recipes $function]} {
+  lassign [cell_parts $name] function drive variant vt
+  if {![dict exists $split_cells $function]} {
     error "no allowed twin or rebuild for $name"
   }
-  lassign [dict get $split_recipes $function] helper_cell helper_pins gate_cell gate_pins
-  set helper [odb::dbInst_create $block [$db findMaster ${helper_cell}_ASAP7_75t_$vt] plan_split_$rebuilt]
-  set gate [odb::dbInst_create $block [$db findMaster ${gate_cell}_ASAP7_75t_$vt] plan_split_gate_$rebuilt]
-  set net [odb::dbNet_create $block plan_split_net_$rebuilt]
-  [$helper findITerm Y] connect $net
-  foreach {pin from} $helper_pins {
-    [$helper findITerm $pin] connect [[$inst findITerm $from] getNet]
-  }
-  foreach {pin from} $gate_pins {
-    if {$from eq "@"} {
-      [$gate findITerm $pin] connect $net
-    } else {
-      [$gate findITerm $pin] connect [[$inst findITerm $from] getNet]
-    }
-  }
-  [$gate findITerm Y] connect [[$inst findITerm Y] getNet]
-  lassign [$inst getLocation] x y
-  foreach new [list $helper $gate] {
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-  }
-  set instance_name [$inst getName]
-  odb::dbInst_destroy $inst
-  $gate rename $instance_name
+  split_cell $inst [dict get $split_cells $function] $rebuilt $vt
   incr rebuilt
 }
 puts "revised cells: $swapped swapped to twins, $rebuilt rebuilt from two cells"

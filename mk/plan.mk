@@ -13,7 +13,7 @@ PLAN_THREADS ?= 4
 plan-paths: $(PLAN_BUILD)/paths_$(PLAN_STAGE).log
 
 $(PLAN_BUILD)/paths_%.log: LAYOUT_THREADS = $(PLAN_THREADS)
-$(PLAN_BUILD)/paths_%.log: $(call src,flow/plan_paths.tcl flow/settings.tcl flow/libraries.tcl $(PLAN_SDC) constraints/tpf_1ghz_values.sdc constraints/func.sdc)
+$(PLAN_BUILD)/paths_%.log: $(call src,flow/plan_paths.tcl flow/revised_cells.tcl flow/settings.tcl flow/libraries.tcl $(PLAN_SDC) constraints/tpf_1ghz_values.sdc constraints/func.sdc)
 	@test -s $(LAYOUT_BUILD)/$*.odb || { echo "no layout $(LAYOUT_BUILD)/$*.odb"; exit 1; }
 	@test -s $(PLAN_KIT)/rcx_patterns.rules || { echo "no revised kit in $(PLAN_KIT)"; exit 1; }
 	@mkdir -p $(PLAN_BUILD)

@@ -9,7 +9,7 @@ commit 988b69a with the new level's constraint files, 4 threads each::
    make plan-paths PLAN_STAGE=final
 
 Each run reads the database, gives each of the xp33 cells its allowed twin in memory (5,378 placed; 5,851 routed,
-and 31 gates rebuilt from two cells as in eco-1), estimates the placed wires or extracts the routed ones with the
+and 31 gates rebuilt from two cells by the procedures of the kit-update ECO), estimates the placed wires or extracts the routed ones with the
 revised rules, and times setup at the slow corner with the SDC's derates. Nothing is written under
 ``build/layout``. The logs and tables are in ``build/plan/paths_place.log``, ``paths_final.log`` and the ``.tsv``
 of each. The failing paths are sorted into classes by start and end. Every failing endpoint that no class names
@@ -17,8 +17,8 @@ is listed by unit pair, and the run stops if the failing slacks do not add up to
 
    revised cells: 5851 swapped to twins, 31 rebuilt from two cells
    worst slack max -107.2
-   tns max -17548.8
-   failing endpoints: 548, slack sum -17548.8 ps, total negative slack -17548.8 ps
+   tns max -17543.2
+   failing endpoints: 548, slack sum -17543.2 ps, total negative slack -17543.2 ps
 
 Both checks were seen to fail once: with the path search cut to 20 paths a group the run stopped on a slack sum
 of -805.3 against -1055.4 ps, and with the swap skipped it stopped on 5,378 cells without Liberty.
@@ -60,7 +60,7 @@ address lanes (cand_desc to a1_mip_terms)       93         -97.8       1020.9   
 other: u_stream_pred to u_stream_pred           20         -84.8       1006.3     7.5        22      10
 candidate block                                 13         -80.6       989.1      1.7        21      13
 other: u_fill to u_stage_tags                   182        -61.7       959.2      21.3       17      123
-other: g_lane[0].u_addr_gen to u_dup_filter     27         -51.2       967.1      15.2       22      48
+other: g_lane[0].u_addr_gen to u_dup_filter     27         -51.1       969.0      13.3       22      48
 other: u_dup_filter to u_dup_filter             8          -47.0       813.4      23.3       22      89
 bank write data                                 26         -46.9       936.7      26.0       12      113
 other: u_issue_queue to u_issue_queue           41         -39.5       948.4      16.4       16      45
@@ -86,12 +86,16 @@ SLVT trial
 After the tables, the same run moves every logic cell on a failing path to its SLVT twin in memory and times
 again, until nothing fails::
 
-   slvt trial round 1: 548 failing endpoints, 2185 cells to SLVT (2185 in all), worst slack -65.8 ps, tns -1461.7 ps
+   slvt trial round 1: 548 failing endpoints, 2185 cells to SLVT (2185 in all), worst slack -65.8 ps, tns -1461.9 ps
    slvt trial round 2: 64 failing endpoints, 217 cells to SLVT (2402 in all), worst slack -19.8 ps, tns -32.6 ps
    slvt trial round 6: 1 failing endpoints, 11 cells to SLVT (2488 in all), worst slack 0.1 ps, tns 0.0 ps
 
 2,488 cells (4.5% of 54,694) close setup on the routed design with no margin, and 329 on the placed one
 (+4.7 ps). The fix for each class, at its cause, is in the specification, section Speed grade at 1 GHz.
+
+The tables were made again after the cell swap and rebuild moved into the procedures that the kit-update ECO
+uses, which give each rebuilt gate the orientation of the cell that it replaces. The routed TNS moved from
+-17,548.8 to -17,543.2 ps and one class by 0.1 ps, and the placed tables stayed the same.
 
 Not run
 -------
