@@ -1194,6 +1194,13 @@ of ``tpf``. A fix by synthesis structure changes how the tool builds the same lo
 What the level does
 -------------------
 
+``tpf_1ghz`` has every target of ``tpf``, at 1.0 ns: setup and hold with 33 and 8 ps of uncertainty in
+both modes at SS with OCV (hold also at FF), core clock insertion at most 350 ps and skew at most 80 ps,
+SLVT at most 32% of the cells, static drop at most 2% per rail with the macro powers scaled to 1 GHz
+(5.556, 2.222 and 0.667 mW), the demand hit latency and the one-cycle confidence update as the bench checks
+them at 1 GHz, the bank throughput goal, scan through every flop, equivalence with its RTL and no cell that
+the revised kit bans. The port budgets and the outline are those of ``tpf``.
+
 We first applied the two fixes that need no change to the RTL: synthesis at the level's own
 period on the revised kit, which maps every class above for 1,000 ps in place of 1,111 ps, and
 SLVT logic cells in the layout repair. The flow, floorplan, pins and macro places stay those of
