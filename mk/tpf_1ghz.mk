@@ -35,8 +35,8 @@ G1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells eq
 	cp $(addprefix $(G1_BUILD)/views/,$(VIEWS_COMMITTED)) views/1ghz/
 
 # FUNCTION
-# The level's bench, coverage and mutants, as sign-off runs them at 1 GHz.
-1ghz-bench-signoff:
+# The level's bench, coverage and mutants, as sign-off runs them at 1 GHz. Its corners name the revised kit.
+1ghz-bench-signoff: $(KIT_BUILD)/setRC.tcl
 	signoff run $(G1_SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-1ghz -j $(THREADS)
 
 # MACRO PLACES
