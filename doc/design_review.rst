@@ -281,7 +281,7 @@ findings below were settled in the work order and are covered as listed.
        ``constraints/``, its settings in ``flow/levels/``, its design JSON in ``designs/``. The
        shared scripts were generalized, and tpf's synthesized netlist and final DEF and
        tpf_eco's netlist and DEF were compared by hash with the release 1.0 build.
-     - hash comparison in the records of run 1ghz-1 and of the release 1.1 run
+     - hash comparison in the records of runs 1ghz-1 and release-2
    * - SG-3
      - An RTL fix behind a parameter is never checked at ``tpf_1ghz``, because the bench does
        not override parameters. The locked bench also takes each demand response exactly 5
