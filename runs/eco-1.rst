@@ -52,7 +52,7 @@ Our own checks on the ECO layout with the revised kit (``make own-checks-eco kit
    PASS eco-clock-report: tpf_shift fast apb_pclk: 100 tree pins, worst slew 24.6 ps
    PASS banned-cells: 0 banned instances among 54788 standard cells in build/eco/final.v
    PASS kit-compare: 105 Liberty files, 486 banned cells removed ...
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   Verdict: EQUIVALENT (exit 0)
 
 ===============================  =======================  =======================
 Figure                           Frozen (signoff-6)       ECO (eco-1)
