@@ -440,6 +440,10 @@ Bits not listed read 0 and ignore writes.
      - CTRL
      - RW
      - [0] PF_EN, prefetch enable. [1] INV, write 1 to invalidate the staging buffer, reads 0.
+       [3:2] DIST_CAP, revision B1 only (level ``tpf_b1``): a cap on the issue distance of
+       the stream predictor. 0, no cap; 1, at most 4 quads ahead; 2 or 3, at most 2 quads
+       ahead. Resets to 0 and reads back as written; writing it leaves PF_EN and INV as the
+       same write sets them. In revision A and B0 these bits read 0 and ignore writes.
    * - 0x004
      - STATUS
      - RO
@@ -636,6 +640,11 @@ edges ``n + 1`` and ``n + 2``, and its bank read is at edge ``n + 3``.
    * - Write of a descriptor or of ``PF_EN`` and candidates in flight
      - Applies from the core edge of the write. Candidates in the address generators at that
        edge may use the old or the new descriptor. The order is free.
+   * - Write of ``CTRL.DIST_CAP`` (revision B1) and quads in flight
+     - Applies from the core edge of the write. A quad in Q3 or Q4 of the stream predictor at
+       that edge may take the old or the new cap; every later quad takes the new one. The
+       stream table and the forwarding between quads keep the uncapped confidence, so a
+       cap never slows the confidence steps of a stream.
    * - Write to a counter and an event at the same edge
      - The counter is cleared and the event is not counted.
    * - Read of a counter or of STATUS and a change at the same edge

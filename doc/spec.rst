@@ -304,6 +304,9 @@ candidate carries signed 20-bit block coordinates, LOD, descriptor, stream index
 of the stream after the Q3 update. With ``PF_EN`` clear, Q4 emits nothing, but the table still
 learns and redirects.
 
+In revision B1 ``CTRL.DIST_CAP`` caps ``d`` at 4 or 2 quads (section "The change of revision
+B1"); the confidence itself is not capped.
+
 Tiled address generator
 =======================
 
@@ -1232,6 +1235,132 @@ state and the queue paths are among the other endpoints, all of which meet by at
 The cancel compare is in that group too: its class on ``tpf_1ghz`` holds only scan-input
 endpoints, because the compare no longer gives any slot register its worst path. Sign-off of
 run 1ghz-1 reads +21.5 ps of setup slack.
+
+Revision B: spare cells and a metal-only fix
+============================================
+
+Releases 1.0 and 1.1 have no spare cells, so a late functional change of theirs needs new base
+layers. Revision B is the 900 MHz tile on the revised kit with spare cells in its base layers
+(level ``tpf_b0``), and one functional change, ``CTRL.DIST_CAP``, made on that database in
+metal only (level ``tpf_b1``). Levels ``tpf``, ``tpf_eco`` and ``tpf_1ghz`` stay as released.
+
+Spare plan
+----------
+
+The plan below was fixed and committed, with the script that creates the spares, before the
+RTL of the change was written, so it is sized for a fix of unknown place and kind and does not
+favour the one fix that we know of.
+
+*What a fix needs.* A late fix of this block is a few registers with an enable and a
+synchronous reset, a compare or decode of a few bits, a change to a read or forwarding mux, and
+a gate in an existing enable: a few tens of gates and a few flops, often near one unit, and
+sometimes in two units at once (a register in ``tpf_regs`` and its use in a datapath unit).
+Mapped onto two-input gates, such logic is about half inverters, NANDs and NORs, a third
+AND-OR and OR-AND terms of two pairs (a mux with its select, an enable with a hold), and a
+tenth exclusive ORs (compares), plus buffers where a spare stands far from its loads. Each
+new flop needs its data logic; a register with an enable and a synchronous reset needs a mux
+term and a NOR, and a spare flop has only the inverted output ``QN``.
+
+*Mix of a group.* Every group holds the same twelve cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity, the complement of a select, ``QN`` to ``Q``
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - AND terms, decodes
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - OR terms, synchronous reset
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - a mux or an enable with a hold, inverted
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - the dual term, inverted
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a mux with an inverter for its select
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compares, parity, conditional inversion
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a small fan-out, a hold delay
+   * - ``BUFx6f_ASAP7_75t_R``
+     - 1
+     - a long wire or a large fan-out
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register bit (scan flop, on ``core_clk``)
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the group's logic spares and the flop's ``D``
+
+The logic spares are RVT, for leakage; the flop is LVT like every flop of the block. No cell
+of the group is one that the revised kit bans.
+
+*Pitch, count and reach.* The groups stand on a grid of 8 columns and 6 rows over the core
+(pitch 22.0 um by 23.4 um), 48 groups. A group whose grid point falls on a macro or its halo
+goes to the nearest place in a standard-cell row that fits it, channels between macros
+included. In open rows the farthest point from a grid point is 16.1 um away; the spare report
+measures the largest distance from any standard-cell site to the nearest complete group, and
+the plan holds it to 20 um. 48 groups give 480 logic spares and 48 core spare flops, with 48
+ties, 576 cells, about 1.05% of the 54,700 standard cells of the released layouts. A circle of
+40 um, the reach of a fix in one unit, holds about eight groups: 16 inverters, 8 of every other
+gate and 8 flops, twice what a fix of a few tens of gates takes, so a second fix can still
+find spares.
+
+*Spare flops.* Each is a scan flop with ``D`` tied low, clocked from the tree, and stitched into
+the scan chains of its clock, so a fix that uses one changes no chain length and the tree
+already balances it. 48 stand on ``core_clk``, one in each group. Three more stand on
+``apb_pclk`` beside the APB bridge, on chain 0 with the bridge's own flops, so that a fix in the
+bridge has flops of its clock. The flops are left free for the tree builder (a dont_touch flop
+stops it); their data input stays tied until a fix uses them.
+
+*Ties and dont_touch.* Every input of a logic spare is tied low through its group's tie cell,
+and outputs are left open. The logic spares and the tie cells are dont_touch, so no repair
+step resizes, buffers or removes them.
+
+*Stage.* A spare stage after the first global placement, before scan stitching and the clock
+tree, creates the groups at their grid points, places each on legal sites clear of macros,
+halos and taps, and fixes them, so that the incremental placement and every later step place
+the other cells around them. Names are ``spare_gNN_CELL`` for the groups (row-major from the
+south-west corner) and ``spare_apbN_dff`` for the APB flops.
+
+*Report.* ``make b0-spare-report`` reads the final DEF and prints the count by cell, the
+groups found complete, and the largest distance from a standard-cell site to a complete
+group. It fails on a missing or incomplete group, a spare out of place, or a reach over
+20 um.
+
+The change of revision B1
+-------------------------
+
+``CTRL[3:2]`` is ``DIST_CAP`` (interface, register map): a cap on the issue distance ``d`` of
+the stream predictor. 0 is no cap; 1 is at most 4 quads ahead; 2 or 3 is at most 2 quads ahead.
+It resets to 0 and reads back as written. With ``DIST_CAP`` at 0 the block behaves as revision A.
+
+The cap is taken in Q3, not Q4. Q4's shift by ``q4_conf[3:2]`` feeds the candidate-block
+adders, among the slowest paths of the tile, and a metal-only fix can neither resize nor move
+the flops that launch them. So the existing ``q4_conf[3:2]`` flops load, at the edge that ends
+Q3, the smaller of the updated confidence's upper bits and the cap's limit (3 with no cap, 2
+for a cap of 4 quads, 1 for a cap of 2 quads), and Q4 is unchanged. The issue decision is
+unchanged, because the capped upper bits are zero only when the uncapped ones are. The
+uncapped upper bits load two more flops at the same edge, and only the Q2 forwarding of Q4's
+entry reads them, so back-to-back quads of one stream still see every confidence step. The
+stream table stores the uncapped confidence, and the forwarding from Q3 reads the uncapped
+update. A quad in Q3 or Q4 at the edge of a CTRL write may take either cap (interface,
+collision outcomes).
+
+The change adds two register flops with an enable and a synchronous reset, two Q3 flops, the
+cap logic on two flop inputs, the forwarding of two bits and the read-back of two bits.
 
 Targets
 =======
