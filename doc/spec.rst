@@ -1333,7 +1333,7 @@ step resizes, buffers or removes them.
 tree, creates the groups at their grid points, places each on legal sites clear of macros,
 halos and taps, and fixes them, so that the incremental placement and every later step place
 the other cells around them. Names are ``spare_gNN_CELL`` for the groups (row-major from the
-south-west corner) and ``spare_apbN_dff`` for the APB flops.
+south-west corner) and ``spare_apb_dffN`` for the APB flops.
 
 *Report.* ``make b0-spare-report`` reads the final DEF and prints the count by cell, the
 groups found complete, and the largest distance from a standard-cell site to a complete

@@ -16,6 +16,12 @@ check_constraints 0
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# A level with a spare plan places its groups here, before the chains are stitched and the tree is built.
+if {[info exists spare_grid]} {
+  source $::env(FLOW_DIR)/spares.tcl
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -1,0 +1,102 @@
+{
+  "top": "tpf",
+  "files": [
+    "rtl/tpf_sync.sv",
+    "rtl/tpf_reset_mux.sv",
+    "rtl/tpf_reset_sync.sv",
+    "rtl/tpf_clock_gate.sv",
+    "rtl/tpf_sram_256x128.sv",
+    "rtl/tpf_sram_64x28.sv",
+    "rtl/tpf_rf_128x64.sv",
+    "rtl/tpf_apb_bridge.sv",
+    "rtl/tpf_regs.sv",
+    "rtl/tpf_quad_intake.sv",
+    "rtl/tpf_stream_pred.sv",
+    "rtl/tpf_addr_gen.sv",
+    "rtl/tpf_dup_filter.sv",
+    "rtl/tpf_stage_tags.sv",
+    "rtl/tpf_issue_queue.sv",
+    "rtl/tpf_fill.sv",
+    "rtl/tpf_stage_banks.sv",
+    "rtl/tpf_demand.sv",
+    "rtl/tpf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tpf_tb",
+    "files": [
+      "tb/cells/AO22x1_ASAP7_75t_L.v",
+      "tb/cells/ICGx1_ASAP7_75t_L.v",
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeram7_64x28.v",
+      "tb/macros/fakeregfile_128x64.v",
+      "tb/tpf_tb_pkg.sv",
+      "tb/tpf_tb_l2.sv",
+      "tb/tpf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=confidence",
+      "+test=reset_core +seed=1 +apb_phase_ns=3.217 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_apb +seed=2 +apb_phase_ns=7.771 +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=reset_both +seed=3 +apb_phase_ns=5.393 +verilator+rand+reset+2 +verilator+seed+37",
+      "+test=dr_cases",
+      "+test=invalidate",
+      "+test=case +case=steady_x,edges_and_mips,interleaved_redirect",
+      "+test=directed",
+      "+test=murphi",
+      "+test=epoch_wrap"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tpf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tpf_b0_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,24 @@
+# PERIOD
+source constraints/tpf_b0_values.sdc
+
+# CELLS
+# As the speed grade: repair may use SLVT logic cells, and the revised kit has no SLVT flop, latch or clock gate.
+set dont_use_cells {DFFHQx4_* DFFLQ* SDF*_R DFF*_R ICG*_R}
+
+# PLACEMENT GATE
+set setup_target_ps [expr {-0.05 * $core_period}]
+
+# STATIC DROP
+set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * 1111.1 / $core_period}}]
+
+# SPARE CELLS
+# The specification's spare plan: one group on each point of an 8 x 6 grid over the core, and three flops on
+# apb_pclk beside the bridge.
+set spare_grid {8 6}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_group_cells [list \
+  tie TIELOx1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R \
+  nor2 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R \
+  xor2 XOR2x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf6 BUFx6f_ASAP7_75t_R dff $spare_flop]
+set spare_apb_pattern {u_apb_bridge*}
+set spare_apb_flops 3
