@@ -119,7 +119,7 @@ def base_report(args):
             index = int(numpy.argmax(best))
             if best[index] > worst:
                 worst = float(best[index])
-                worst_site = (xs[index] / units, ys[index] / units)
+                worst_site = (round(float(xs[index]) / units, 1), round(float(ys[index]) / units, 1))
         worst /= units
     if worst > REACH_LIMIT_UM:
         problems.append(f"a site at {worst_site} is {worst:.1f} um from the nearest complete group")
@@ -162,7 +162,7 @@ def used_report(args):
             problems.append(f"{name} is gone")
             continue
         pins = pins_of.get(name, {})
-        tie = f"spare_{group}_tie"
+        tie = f"spare_{group}_low"
         inputs = [pin for pin in pins if pin not in ("Y", "QN", "CLK", "SE", "SI")]
         tied = [pin for pin in inputs if pins[pin] == tie]
         output = pins.get("QN" if master.startswith("SDF") else "Y")

@@ -99,7 +99,7 @@ proc place_group {prefix cells x y clock_port} {
   }
   lassign [nearest_place $x $y $width] row left distance
   set bottom [[$row getBBox] yMin]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set clock_net [[$block findBTerm $clock_port] getNet]
   set enable_net [[$block findBTerm $::scan_enable_port] getNet]
   set cursor $left
