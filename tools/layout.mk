@@ -53,7 +53,7 @@ $(LAYOUT_BUILD)/scan.odb: $(LAYOUT_BUILD)/pdn.odb $(call src,flow/scan_swap.tcl)
 	$(call layout_stage,scan_swap)
 
 $(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(if $(PIN_SOURCE),$(LAYOUT_BUILD)/pins.tcl) \
-                           $(call src,flow/place.tcl flow/scan_stitch.tcl)
+                           $(call src,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl)
 	$(call layout_stage,place)
 
 $(LAYOUT_BUILD)/pins.tcl: $(PIN_SOURCE) $(call src,flow/pins_from_def.py)
