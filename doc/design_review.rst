@@ -311,3 +311,75 @@ findings below were settled in the work order and are covered as listed.
      - ``make signoff`` gives the speed grade its own flags (``G1_SIGNOFF_FLAGS``). No pending
        row may name ``tpf`` or ``tpf_eco``.
      - release run record
+
+Revision B review
+=================
+
+The plan for revision B (levels ``tpf_b0`` and ``tpf_b1``) was reviewed once before its work
+began, by reading only. The findings below were settled in the work order and are covered as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RB-1
+     - The cap sat in front of the candidate-block adders in Q4, or in new spare flops that
+       launch the shift. That path meets 900 MHz by about 30 ps on the revised kit, and a
+       minimum built from fixed-size spares, or a spare flop up to 20 um away driving the
+       adders' select, costs more than that. A metal-only fix cannot resize or move anything to
+       win it back.
+     - serious
+     - The existing ``q4_conf[3:2]`` flops load the capped value at Q3, so Q4's launch is
+       unchanged. Two spare flops hold the uncapped bits for the Q2 forwarding only, so the
+       one-cycle confidence update still holds for back-to-back quads.
+     - sign-off setup at ``tpf_b1``, with the worst candidate-block and forwarding paths beside
+       ``tpf_b0``'s in the run record; the locked confidence test and ``dist_cap_b2b`` at
+       ``tpf_b1``
+   * - RB-2
+     - The model, bench and RTL changes were one patch, so a misreading of ``DIST_CAP`` written
+       into all three would pass bench, coverage, mutants and both equivalence checks, and the
+       patch could also change a revision A test.
+     - serious
+     - Two patches. The bench and model patch is written first, from the interface's
+       ``DIST_CAP`` row, by another author than the RTL patch, lands before it, and only adds.
+     - commit order in ``eco/``; the bench patch's new runs fail on revision A RTL; mutants at
+       ``tpf_b1``
+   * - RB-3
+     - A CTRL write while a stream runs: with the cap taken at Q3, the quad in Q4 at the write
+       edge still uses the old cap, against "from the edge of its write on".
+     - minor
+     - The interface lets quads in Q3 or Q4 at the write take either cap, as for descriptor and
+       ``PF_EN`` writes, and the test of a write during a stream allows it.
+     - ``dist_cap_write`` at ``tpf_b1``
+   * - RB-4
+     - Every spare flop was on ``core_clk``, so a fix in the APB bridge had none, and a core
+       spare on chain 0 would mix clocks on one chain.
+     - minor
+     - Three ``apb_pclk`` spare flops beside the bridge, stitched into chain 0.
+     - spare report at ``tpf_b0``; scan shift own check
+   * - RB-5
+     - The kit-update ECO stages remove and re-place fill and run detailed placement; reused for
+       ``tpf_b1``, they change the base layers, which include fill.
+     - minor
+     - The metal-only stages keep fill and every instance in place and route only the touched
+       nets. The patch stage fails if any cell changes.
+     - sign-off ``frozen`` with ``base_layers`` at ``tpf_b1``; the locked no-cell-change goals
+   * - RB-6
+     - About fifty constant spare flops with no RTL partner may leave the equivalence proof of
+       ``tpf_b0`` undecided.
+     - minor
+     - Equivalence runs on the placed ``tpf_b0`` before routing, and ``make b0-finish`` routes
+       only after it passes.
+     - own equivalence of the placed and the final ``tpf_b0``; sign-off ``equiv`` and ``rtl``
+   * - RB-7
+     - ``tpf_b0`` starts from tpf's macro places, but its own checks lacked the macro-place
+       comparison that the speed grade has.
+     - minor
+     - Macro places are among the own checks of both new levels.
+     - own checks at ``tpf_b0`` and ``tpf_b1``

@@ -21,6 +21,18 @@ b0-synth b0-equiv b0-bench b0-xcheck: $(KIT_BUILD)/setRC.tcl
 b0-%: $(KIT_BUILD)/setRC.tcl $(LAYOUT_BUILD)/final.odb
 	@$(B0_MAKE) $*
 
+# The equivalence proof meets the constant spare flops, which have no partner in the RTL, so it runs on the placed
+# design, and routing waits for it.
+b0-finish: $(KIT_BUILD)/setRC.tcl $(LAYOUT_BUILD)/final.odb
+	@$(B0_MAKE) place
+	@$(MAKE) --no-print-directory $(B0_BUILD)/layout/place_equiv.txt
+	@$(B0_MAKE) finish
+
+$(B0_BUILD)/layout/place_equiv.txt: $(B0_BUILD)/layout/place.v
+	@$(B0_MAKE) equiv-place > $@.log 2>&1 || { tail -5 $@.log; echo "FAIL equivalence of the placed tpf_b0"; exit 1; }
+	@grep -h 'Verdict' $(B0_BUILD)/layout/equiv/run.log | tail -1 > $@
+	@echo "placed tpf_b0: $$(cut -c1-80 $@)"
+
 # OWN CHECKS
 B0_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final macro-places spare-report
 
