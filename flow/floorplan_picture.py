@@ -42,6 +42,7 @@ cells_layer = layout.layer(1000, 0, "cells")
 macro_layer = layout.layer(1001, 0, "macros")
 pin_layer = layout.layer(1002, 0, "pins")
 die_layer = layout.layer(1003, 0, "die")
+spare_layer = layout.layer(1004, 0, "spares")
 fill_names = ("FILLER", "DECAP", "TAPCELL")
 
 # Cells read from LEF alone are empty, so each instance is drawn from its LEF size and DEF place.
@@ -56,6 +57,7 @@ for name in config.lef_files:
             sizes[master] = (float(words[1]), float(words[3]))
 macros = 0
 cells = 0
+spare_groups = {}
 with open(def_file) as source:
     for line in source:
         if line.startswith("COMPONENTS"):
@@ -79,6 +81,15 @@ with open(def_file) as source:
         else:
             top.shapes(cells_layer).insert(pya.Box(x, y, x + size_x, y + size_y))
             cells += 1
+        group = re.match(r"spare_(g\d+|apb)_", place.group(1))
+        if group:
+            spare_groups[group.group(1)] = spare_groups.get(group.group(1), pya.Box()) + pya.Box(x, y, x + size_x, y + size_y)
+
+# Spare groups are a few microns wide, so each is marked by a square of 4 um about its cells.
+halo = int(2.0 / layout.dbu)
+for box in spare_groups.values():
+    center = box.center()
+    top.shapes(spare_layer).insert(pya.Box(center.x - halo, center.y - halo, center.x + halo, center.y + halo))
 
 # Signal pins are 24 nm wide, so each gets a marker of about a micron. The supply pins are the M9 straps and
 # are left out.
@@ -110,7 +121,7 @@ for layer, color, frame, pattern in (
         (die_layer, 0xeeeeee, 0x404040, 0),
         (cells_layer, 0x4a7fbf, 0x4a7fbf, 0),
         (macro_layer, 0xe0a030, 0x7a4a00, 0),
-        (pin_layer, 0xd02020, 0xd02020, 0)):
+        (pin_layer, 0xd02020, 0xd02020, 0)) + (((spare_layer, 0x20b040, 0x0a5a1a, 0),) if spare_groups else ()):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
     properties.fill_color = color
@@ -124,4 +135,4 @@ picture_width = int(width)
 box = top.dbbox()
 height = int(picture_width * box.height() / box.width())
 view.save_image(out, picture_width, height)
-print(f"wrote {out}: {cells} cells, {macros} macros, {pins} pins")
+print(f"wrote {out}: {cells} cells, {macros} macros, {pins} pins, {len(spare_groups)} spare groups")
