@@ -42,3 +42,13 @@ POWER_RUNS ?= tpf tpf_eco tpf_1ghz
 .PHONY: power-split
 power-split:
 	@$(PYTHON) flow/power_split.py $(foreach run,$(POWER_RUNS),$(run)=$(BUILD)/signoff/$(run)/report.json)
+
+# PATHS BY CLASS
+# The worst setup path into the classes of endpoints that revision B1 touches, from a run's own files.
+.PHONY: class-paths
+class-paths: $(PATHS_RUN)/report.json $(call src,flow/class_paths.tcl)
+	@mkdir -p $(PATHS_BUILD)
+	@PATHS_RUN=$(PATHS_RUN) PATHS_MODE=func PATHS_CORNER=SS PATHS_TABLE=$(PATHS_BUILD)/classes.tsv \
+	  $(PATHS_TIMER) -no_splash -exit flow/class_paths.tcl > $(PATHS_BUILD)/classes.log 2>&1 \
+	  || { grep -v '^Warning' $(PATHS_BUILD)/classes.log | tail -20; exit 1; }
+	@grep -E ' ps ' $(PATHS_BUILD)/classes.log
