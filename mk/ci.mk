@@ -1,6 +1,6 @@
 # Landing checks, in the order that CI runs them. Each step logs to build/ci/.
 
-CI_STEPS ?= function function-1ghz kit place equiv early floorplan
+CI_STEPS ?= function function-1ghz function-b1 kit place equiv early floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -18,6 +18,7 @@ ci:
 
 ci-function: bench-signoff
 ci-function-1ghz: 1ghz-bench-signoff
+ci-function-b1: b1-bench-signoff
 ci-kit: kit-compare-test
 ci-place: place
 ci-equiv: equiv-place
