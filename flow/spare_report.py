@@ -62,6 +62,30 @@ def read_def(path):
     return units, rows, components, nets
 
 
+def cell_costs(kit, names):
+    import glob
+    import gzip
+    area, leakage = {}, {}
+    for path in sorted(glob.glob(f"{kit}/lib/NLDM/asap7sc7p5t_*_TT_*.lib*")):
+        opener = gzip.open if path.endswith(".gz") else open
+        text = opener(path, "rt").read()
+        for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
+            name = match.group(1)
+            if name not in names or name in area:
+                continue
+            end = text.find("\n  cell (", match.end())
+            body = text[match.end():end if end > 0 else len(text)]
+            area[name] = float(re.search(r"area\s*:\s*([\d.]+)", body).group(1))
+            values = [float(value) for value, pin in re.findall(
+                r"leakage_power\s*\(\s*\)\s*\{\s*value\s*:\s*([\d.eE+-]+);.*?related_pg_pin\s*:\s*(\w+);", body, re.S)
+                if pin == "VDD"]
+            leakage[name] = sum(values) / len(values) if values else 0.0
+    missing = names - set(area)
+    if missing:
+        sys.exit(f"FAIL spare-report: no typical Liberty for {sorted(missing)}")
+    return area, leakage
+
+
 def group_of(name):
     match = re.match(r"spare_(g\d+|apb)_(\w+)$", name)
     return (match.group(1), match.group(2)) if match else (None, None)
@@ -124,6 +148,16 @@ def base_report(args):
     if worst > REACH_LIMIT_UM:
         problems.append(f"a site at {worst_site} is {worst:.1f} um from the nearest complete group")
 
+    # AREA AND LEAKAGE
+    # Area from the cells' Liberty, leakage as the mean over the input states that each cell's Liberty lists, at
+    # the typical corner (a tied spare sits in one of them).
+    cost = ""
+    if args.kit:
+        area, leakage = cell_costs(args.kit, set(masters))
+        spare_area = sum(count * area[master] for master, count in masters.items())
+        spare_leakage = sum(count * leakage[master] for master, count in masters.items())
+        cost = f", {spare_area:.1f} um2, {spare_leakage / 1e6:.3f} uW leakage at TT"
+
     total = sum(masters.values())
     cells = len([name for name, (master, place) in components.items()
                  if not master.startswith(("FILLER", "DECAP", "TAPCELL", "fake"))])
@@ -131,7 +165,7 @@ def base_report(args):
     for master in sorted(masters):
         print(f"  {master:24s} {masters[master]:4d}")
     print(f"  {'total':24s} {total:4d} of {cells} standard cells ({100.0 * total / max(cells, 1):.2f}%)")
-    print(f"complete groups: {len(complete)} of {group_count}; spare flops on apb_pclk: {len(apb)}")
+    print(f"complete groups: {len(complete)} of {group_count}; spare flops on apb_pclk: {len(apb)}{cost}")
     if worst_site:
         print(f"largest distance from a site to a complete group: {worst:.1f} um, at ({worst_site[0]:.1f}, {worst_site[1]:.1f})")
     for problem in problems:
@@ -214,6 +248,7 @@ def main():
     parser.add_argument("settings")
     parser.add_argument("--used-against", dest="base")
     parser.add_argument("--list")
+    parser.add_argument("--kit", help="a kit folder, for the spares' area and leakage")
     args = parser.parse_args()
     return used_report(args) if args.base else base_report(args)
 

@@ -51,4 +51,4 @@ SPARE_DEF ?= $(LAYOUT_BUILD)/final.def
 
 .PHONY: spare-report
 spare-report:
-	@$(PYTHON) flow/spare_report.py $(SPARE_DEF) flow/levels/tpf_b0.tcl
+	@$(PYTHON) flow/spare_report.py $(SPARE_DEF) flow/levels/tpf_b0.tcl --kit $(KIT_BUILD)
