@@ -46,14 +46,17 @@ B1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells eq
 b1-own-checks: $(B1_BUILD)/layout/final.gds
 	@$(B1_MAKE) own-checks OWN_CHECK_LIST="$(B1_OWN_CHECKS)" SCAN_NETLIST=$(B1_BUILD)/layout/final.v \
 	  SCAN_CHAINS=$(BUILD)/b0/layout/scan_chains.txt BANNED_NETLIST=$(B1_BUILD)/layout/final.v \
-	  PIN_SOURCE=$(LAYOUT_BUILD)/final.def -o $(B1_BUILD)/layout/final.odb
+	  PIN_SOURCE=$(LAYOUT_BUILD)/final.def SPARE_USE_DEF=$(B1_BUILD)/layout/final.def \
+	  SPARE_BASE_DEF=$(BUILD)/b0/layout/final.def SPARE_USED=$(B1_BUILD)/layout/spares_used.txt -o $(B1_BUILD)/layout/final.odb
 
 # The spares that the fix used and left, by group, against the base layers and the fix's own list.
 SPARE_USE_DEF ?= $(B1_BUILD)/layout/final.def
+SPARE_BASE_DEF ?= $(BUILD)/b0/layout/final.def
+SPARE_USED ?= $(B1_BUILD)/layout/spares_used.txt
 
 spare-use:
-	@$(PYTHON) flow/spare_report.py $(SPARE_USE_DEF) flow/levels/tpf_b0.tcl --used-against $(BUILD)/b0/layout/final.def \
-	  --list $(B1_BUILD)/layout/spares_used.txt
+	@$(PYTHON) flow/spare_report.py $(SPARE_USE_DEF) flow/levels/tpf_b0.tcl --used-against $(SPARE_BASE_DEF) \
+	  --list $(SPARE_USED)
 
 # VIEWS
 b1-views: $(B1_BUILD)/layout/final.gds
