@@ -11,29 +11,15 @@ OWN_CHECK_LIST ?= scan-sim slvt-share xcheck clock-report
 
 .PHONY: scan-sim slvt-share own-checks xcheck-netlist own-checks-eco
 
-# CELL MODELS
-# The kit's models have no delays, so a flop two buffers deeper in the clock tree than the flop that feeds it took
-# the new value in the same step (revision B1's spare flops, run b1-1). A run-time copy of the models gives every
-# flop output 10 ps after its clock edge; the other cells are read where they are installed.
-SEQ_MODEL = $(lastword $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)))
-OWN_MODELS = $(filter-out $(SEQ_MODEL),$(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v))) \
-  $(OWN_BUILD)/models/$(notdir $(SEQ_MODEL))
-
-$(OWN_BUILD)/models/%.v: $(CELL_MODELS)/%.v
-	@mkdir -p $(@D)
-	@sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' $< > $@.part
-	@test $$(grep -c 'buf #0.01' $@.part) -gt 0 || { echo "no flop output found in $<"; exit 1; }
-	@mv $@.part $@
-
 # SCAN SHIFT
 # The kit ships simulation models of its RVT cells only. Every Vt has the same function, so a copy of the netlist
 # names the RVT twin of each LVT and SLVT cell, and the models are read where they are installed.
-scan-sim: $(OWN_BUILD)/models/$(notdir $(SEQ_MODEL))
+scan-sim:
 	@mkdir -p $(OWN_BUILD)/scan
 	@test -s $(SCAN_NETLIST) || { echo "FAIL scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@test -s $(SCAN_CHAINS) || { echo "FAIL scan-sim: no chain list $(SCAN_CHAINS)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(OWN_BUILD)/scan/netlist.v
-	@printf '%s\n' $(OWN_MODELS) $(CELL_MODELS)/empty.v \
+	@printf '%s\n' $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODELS)/empty.v \
 	  $(MACRO_MODELS) $(OWN_BUILD)/scan/netlist.v signoff/own/scan_shift_tb.sv > $(OWN_BUILD)/scan/files.f
 	@poppy sim -f $(OWN_BUILD)/scan/files.f --top scan_shift_tb -nospecify --threads $(SCAN_THREADS) \
 	  --seed $(SCAN_SEED) +seed=$(SCAN_SEED) +chains=$(SCAN_CHAINS) > $(OWN_BUILD)/scan/run.log 2>&1; \
@@ -84,11 +70,11 @@ own-checks:
 # The bench's xcheck run, on a routed netlist with the kit's RVT cell models in place of the RTL.
 XCHECK_NETLIST ?= $(SCAN_NETLIST)
 
-xcheck-netlist: $(OWN_BUILD)/models/$(notdir $(SEQ_MODEL))
+xcheck-netlist:
 	@mkdir -p $(OWN_BUILD)/xcheck
 	@test -s $(XCHECK_NETLIST) || { echo "FAIL xcheck-netlist: no netlist $(XCHECK_NETLIST)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(XCHECK_NETLIST) > $(OWN_BUILD)/xcheck/netlist.v
-	@printf '%s\n' $(OWN_MODELS) $(CELL_MODELS)/empty.v \
+	@printf '%s\n' $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODELS)/empty.v \
 	  $(MACRO_MODELS) $(OWN_BUILD)/xcheck/netlist.v $(SIM_BENCH) > $(OWN_BUILD)/xcheck/files.f
 	@poppy sim -f $(OWN_BUILD)/xcheck/files.f --top tpf_tb --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) \
 	  --seed $(SIM_SEED) +test=xcheck +period_ns=$(SIM_PERIOD) > $(OWN_BUILD)/xcheck/run.log 2>&1 \
