@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch of a metal-only fix: what the new netlist computes that the routed one does not."""
 import argparse
+import os
 import gzip
 import hashlib
 import json
@@ -10,7 +11,7 @@ from pathlib import Path
 
 import numpy
 
-WORDS = 64
+WORDS = int(os.environ.get("ECO_WORDS", "64"))
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 MACRO = re.compile(r"^fake")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -18,32 +19,52 @@ FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 # LIBERTY
 def read_functions(paths):
-    """Output functions of the combinational cells, as {cell: {output: expression}} and their input pins."""
+    """Output functions of the combinational cells, as {cell: {output: expression}}, their input pins and their
+    output pins. A bus (of a macro) gives a pin for each bit, as NAME[INDEX]."""
     functions, inputs, outputs = {}, {}, {}
     for path in paths:
         opener = gzip.open if str(path).endswith(".gz") else open
         cell = pin = direction = None
+        bits = []
+        types = {}
+        kind = None
         with opener(path, "rt") as lib:
             for line in lib:
                 line = line.strip()
+                match = re.match(r"type\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    kind = match.group(1)
+                    types[kind] = [None, None]
+                    continue
+                match = re.match(r"bit_(from|to)\s*:\s*(\d+)", line)
+                if match and kind:
+                    types[kind][0 if match.group(1) == "from" else 1] = int(match.group(2))
+                    continue
                 match = re.match(r"cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
                 if match:
-                    cell, pin = match.group(1), None
+                    cell, pin, kind = match.group(1), None, None
                     functions.setdefault(cell, {})
                     inputs.setdefault(cell, [])
                     outputs.setdefault(cell, set())
                     continue
-                match = re.match(r"pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                match = re.match(r"(pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)", line)
                 if match and cell:
-                    pin, direction = match.group(1), None
+                    pin, direction = match.group(2), None
+                    bits = [pin] if match.group(1) == "pin" else []
+                    continue
+                match = re.match(r"bus_type\s*:\s*\"?(\w+)\"?", line)
+                if match and pin:
+                    high, low = types[match.group(1)]
+                    bits = [f"{pin}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
                     continue
                 match = re.match(r"direction\s*:\s*(\w+)", line)
                 if match and pin:
                     direction = match.group(1)
-                    if direction == "input" and pin not in inputs[cell]:
-                        inputs[cell].append(pin)
-                    if direction == "output":
-                        outputs[cell].add(pin)
+                    for bit in bits:
+                        if direction == "input" and bit not in inputs[cell]:
+                            inputs[cell].append(bit)
+                        if direction == "output":
+                            outputs[cell].add(bit)
                     continue
                 match = re.match(r"function\s*:\s*\"([^\"]*)\"", line)
                 if match and pin and direction == "output":
@@ -103,7 +124,13 @@ def read_netlist(path):
         cell, name = match.group(1), net_name(match.group(2))
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
-            if net.strip():
+            net = net.strip()
+            if net.startswith("{"):
+                # A bus joined from single nets, its highest bit first.
+                parts = [part for part in re.findall(r"\\\S+\s|[^,{}\s]+", net)]
+                for index, part in enumerate(parts):
+                    pins[f"{pin}[{len(parts) - 1 - index}]"] = net_name(part)
+            elif net:
                 pins[pin] = net_name(net)
         instances[name] = (cell, pins)
     return instances, assigns, ports
@@ -166,7 +193,11 @@ class Design:
         if net in self.constants:
             return f"const{self.constants[net]}"
         if net not in self.driver:
-            return f"port:{net}" if net in self.ports["input"] else f"undriven:{net}"
+            if net in self.ports["input"]:
+                return f"port:{net}"
+            if self.loads.get(net):
+                raise SystemExit(f"{self.path}: net {net} has loads and no driver")
+            return f"undriven:{net}"
         name, pin = self.driver[net]
         if name == "=":
             return None
