@@ -66,3 +66,25 @@ $(B1_LAYOUT)/final.gds: $(B1_LAYOUT)/final.odb $(call src,flow/merge_gds.py)
 	  -rd platform=$(abspath $(B1_KIT)) -rd settings_file=flow/settings.tcl > $(B1_LAYOUT)/merge_gds.log 2>&1 \
 	  || { tail -20 $(B1_LAYOUT)/merge_gds.log; exit 1; }
 	@! grep -m 5 -E 'Macro not found|Invalid via' $(B1_LAYOUT)/merge_gds.log || { rm -f $@; exit 1; }
+
+# OWN CHECKS ON THE FIX
+# The fix's database comes from the stages above, never from the layout rules of layout.mk. The clock report and the
+# equivalence check call those rules with the database and the netlist marked old, in a make call of their own,
+# since a mark does not pass down to the make calls of own-checks. They take their paths from variables of their
+# own, so that a make call for the level's layout folder does not hold two rules for one file.
+B1_CHECK_LAYOUT ?= $(B1_LAYOUT)
+B1_CHECK_SYNTH ?= $(B1_BUILD)/synth
+B1_CHECK_RTL ?= $(B1_BUILD)/src/rtl/*.sv
+B1_CHECK_KIT ?= $(B1_KIT)
+
+.PHONY: b1-clock-report b1-equiv-final
+b1-clock-report:
+	@rm -f $(B1_CHECK_LAYOUT)/clock_report.log
+	@$(MAKE) --no-print-directory clock-report LEVEL=tpf_b0 LAYOUT_BUILD=$(B1_CHECK_LAYOUT) \
+	  PLATFORM_DIR=$(abspath $(B1_CHECK_KIT)) LAYOUT_SDC=constraints/tpf_b0_func.sdc \
+	  LAYOUT_SHIFT_SDC=constraints/tpf_b0_shift.sdc LAYOUT_THREADS=$(B1_THREADS) -o $(B1_CHECK_LAYOUT)/final.odb
+
+b1-equiv-final:
+	@$(MAKE) --no-print-directory equiv-final LEVEL=tpf_b0 LAYOUT_BUILD=$(B1_CHECK_LAYOUT) SYNTH_DIR=$(B1_CHECK_SYNTH) \
+	  SYNTH_KIT=$(abspath $(B1_CHECK_KIT)) SYNTH_RTL='$(B1_CHECK_RTL)' -o $(B1_CHECK_LAYOUT)/final.odb \
+	  -o $(B1_CHECK_SYNTH)/tpf.v
