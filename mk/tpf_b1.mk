@@ -28,7 +28,9 @@ B1_MAKE = $(MAKE) --no-print-directory LEVEL=tpf_b0 BUILD=$(B1_BUILD) BUILD_DIR=
   STAMP_FILES_rtl='$(B1_SRC)/rtl/*.sv' LAYOUT_BUILD=$(B1_BUILD)/layout VIEWS_BUILD=$(B1_BUILD)/views \
   PLATFORM_DIR=$(abspath $(KIT_BUILD)) LAYOUT_SDC=constraints/tpf_b0_func.sdc LAYOUT_SHIFT_SDC=constraints/tpf_b0_shift.sdc \
   SIM_ROOT=$(abspath $(B1_SRC)) SIM_BUILD=$(abspath $(B1_BUILD))/sim SIM_PERIOD=$(B0_PERIOD_NS) \
-  OWN_BUILD=$(B1_BUILD)/ownchecks CELL_MODELS=$(abspath $(KIT_BUILD))/verilog/stdcell ECO_BUILD=$(B1_BUILD)/none
+  OWN_BUILD=$(B1_BUILD)/ownchecks CELL_MODELS=$(abspath $(KIT_BUILD))/verilog/stdcell ECO_BUILD=$(B1_BUILD)/none \
+  LAYOUT_NETLIST=$(B1_BUILD)/none.v B1_CHECK_LAYOUT=$(B1_BUILD)/layout B1_CHECK_SYNTH=$(B1_BUILD)/synth \
+  B1_CHECK_RTL='$(B1_SRC)/rtl/*.sv' B1_CHECK_KIT=$(KIT_BUILD)
 
 $(B1_BUILD)/synth/tpf.v: $(KIT_BUILD)/setRC.tcl FORCE
 	@$(MAKE) --no-print-directory b1-src
@@ -41,7 +43,7 @@ $(BUILD)/b0/layout/final.odb: $(KIT_BUILD)/setRC.tcl $(LAYOUT_BUILD)/final.odb F
 	@$(MAKE) --no-print-directory b0-finish
 
 # OWN CHECKS
-B1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final macro-places spare-use
+B1_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist b1-clock-report banned-cells b1-equiv-final macro-places spare-use
 
 b1-own-checks: $(B1_BUILD)/layout/final.gds
 	@$(B1_MAKE) own-checks OWN_CHECK_LIST="$(B1_OWN_CHECKS)" SCAN_NETLIST=$(B1_BUILD)/layout/final.v \
