@@ -72,6 +72,11 @@ $(B1_LAYOUT)/final.gds: $(B1_LAYOUT)/final.odb $(call src,flow/merge_gds.py)
 # equivalence check call those rules with the database and the netlist marked old, in a make call of their own,
 # since a mark does not pass down to the make calls of own-checks. They take their paths from variables of their
 # own, so that a make call for the level's layout folder does not hold two rules for one file.
+#
+# eqcheck gave no answer between the changed RTL and the fixed netlist, whose logic and names come from tpf_b0's
+# synthesis (no relation between the registers, with either synthesis's stages as hints). The proof is therefore
+# made in two steps: the changed RTL against its resynthesized netlist, and that netlist against the fixed one,
+# in which the four spare flops that the fix used carry their registers' names.
 B1_CHECK_LAYOUT ?= $(B1_LAYOUT)
 B1_CHECK_SYNTH ?= $(B1_BUILD)/synth
 B1_CHECK_RTL ?= $(B1_BUILD)/src/rtl/*.sv
@@ -84,7 +89,18 @@ b1-clock-report:
 	  PLATFORM_DIR=$(abspath $(B1_CHECK_KIT)) LAYOUT_SDC=constraints/tpf_b0_func.sdc \
 	  LAYOUT_SHIFT_SDC=constraints/tpf_b0_shift.sdc LAYOUT_THREADS=$(B1_THREADS) -o $(B1_CHECK_LAYOUT)/final.odb
 
+b1-equiv-final: B1_EQUIV_DIR = $(shell readlink -m $(B1_CHECK_LAYOUT))/equiv-netlist
 b1-equiv-final:
-	@$(MAKE) --no-print-directory equiv-final LEVEL=tpf_b0 LAYOUT_BUILD=$(B1_CHECK_LAYOUT) SYNTH_DIR=$(B1_CHECK_SYNTH) \
-	  SYNTH_KIT=$(abspath $(B1_CHECK_KIT)) SYNTH_RTL='$(B1_CHECK_RTL)' -o $(B1_CHECK_LAYOUT)/final.odb \
-	  -o $(B1_CHECK_SYNTH)/tpf.v
+	@$(MAKE) --no-print-directory equiv LEVEL=tpf_b0 SYNTH_DIR=$(B1_CHECK_SYNTH) SYNTH_KIT=$(abspath $(B1_CHECK_KIT)) \
+	  SYNTH_RTL='$(B1_CHECK_RTL)' -o $(B1_CHECK_SYNTH)/tpf.v
+	@rm -rf $(B1_EQUIV_DIR) && mkdir -p $(B1_EQUIV_DIR)/in
+	@python3 tools/drop_outputs.py $(B1_CHECK_SYNTH)/tpf.v tpf $(B1_EQUIV_DIR)/in/gold.v scan_out
+	@python3 tools/drop_outputs.py $(B1_CHECK_LAYOUT)/final.v tpf $(B1_EQUIV_DIR)/in/spares.v scan_out
+	@python3 flow/spare_names.py $(B1_EQUIV_DIR)/in/spares.v $(B1_CHECK_LAYOUT)/spares_used.txt $(B1_CHECK_SYNTH)/tpf.v \
+	  > $(B1_EQUIV_DIR)/in/net.v
+	@cp $(shell readlink -m $(B1_CHECK_SYNTH))/equiv/in/ref.v.boxes $(B1_EQUIV_DIR)/in/
+	@sed -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@GOLDEN_X@|free|" -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/gold.v', 'in/ref.v.boxes'|" \
+	  -e "s|^coarse_cells: .*|coarse_cells: false|" -e "s|^hints: .*|hints: []|" tools/equiv.yaml.in > $(B1_EQUIV_DIR)/job.yaml
+	@cd $(B1_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; \
+	  test $$status -eq 0 && echo "RTL to resynthesized netlist and fixed netlist to resynthesized netlist: both EQUIVALENT"; \
+	  exit $$status
