@@ -10,10 +10,13 @@ Guillemot-TPF interface.
 Hand-off views
 ==============
 
-Three levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
-the revised kit (``tpf_eco``, run eco-1), and the 1 GHz speed grade on the revised kit
-(``tpf_1ghz``, run 1ghz-1). ``make signoff`` builds and checks all three from a clean checkout,
-and each set of views comes from its own target.
+Five levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
+the revised kit (``tpf_eco``, run eco-1), the 1 GHz speed grade on the revised kit
+(``tpf_1ghz``, run 1ghz-1), and revision B: its base layers with spare cells (``tpf_b0``, run
+b0-1) and its metal-only fix (``tpf_b1``, run b1-1). ``make signoff`` builds and checks all five
+from a clean checkout, and each set of views comes from its own target (``make b0-views`` and
+``make b1-views`` for revision B, with LEF and Liberty committed in ``views/b0/`` and
+``views/b1/`` and the SDC named ``tpf_b0_func.sdc`` and ``tpf_b0_shift.sdc`` at both).
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +319,32 @@ Sign-off of run 1ghz-1 gives +21.5 ps of setup slack at the slow corner and +10.
 slack, with the hold repair of ``tpf`` (10 ps on extracted wires), so the margin for flat timing
 at the texture processor is the same as for ``tpf``. SLVT cells are 5.2% of the standard cells,
 all of them logic.
+
+Revision B
+==========
+
+Revision B is a drop-in for ``tpf``: the same outline, pins, pin order, macro places, port
+budgets and 900 MHz clock, on the revised kit. ``tpf_b0`` is the function of release 1.0 with
+spare cells in its base layers. ``tpf_b1`` changes only metal on ``tpf_b0``'s base layers
+(sign-off's ``frozen`` check with ``base_layers``, and no cell added, removed, resized or moved),
+so a texture processor that has taped out with ``tpf_b0`` takes ``tpf_b1`` with new metal masks
+alone.
+
+``tpf_b1`` adds ``CTRL[3:2] DIST_CAP`` (interface, register map): a cap on how far ahead of a
+stream the predictor issues, 0 for none (as revision A), 1 for 4 quads, 2 or 3 for 2 quads. It
+resets to 0, so a driver that never writes it sees revision A. A driver that writes CTRL for
+``PF_EN`` or ``INV`` writes the cap with the same word. The cap lets a driver keep short-lived
+streams from filling the staging buffer with blocks far ahead.
+
+The spares stand in 48 groups on an 8 x 6 grid over the core, each group with two inverters, a
+NAND2, a NOR2, an AOI22, an OAI22, an AO22, an XOR2, a BUFx2, a BUFx6f and a scan flop on
+``core_clk``, and three more scan flops on ``apb_pclk`` beside the APB bridge; every
+standard-cell site is within 16.8 um of a complete group (run b0-1, picture in
+``runs/b0-spares.png``). The fix of ``tpf_b1`` used 54 of them in 20 groups, all in the west
+half of the grid: 4 flops (the two ``DIST_CAP`` bits and two Q4 flops) and 50 gates near the
+register block and the stream predictor. 477 are left (29 of the 48 NAND2, 41 NOR2, 40 AO22, all
+AOI22 but two, every OAI22, XOR2 and buffer, 82 inverters and 47 core flops); the 28 groups of
+the east half are untouched. Run b1-1's record lists what is left by group (``make spare-use``).
 
 Estimates
 =========
