@@ -95,10 +95,22 @@ index 3a5713e..0905482 100644
      for quad in quads:
          for candidate in predictor.step(quad).candidates:
 diff --git a/tb/tpf_tb.sv b/tb/tpf_tb.sv
-index 738f396..c8087e6 100644
+index 738f396..f1b2b29 100644
 --- a/tb/tpf_tb.sv
 +++ b/tb/tpf_tb.sv
-@@ -1219,6 +1219,10 @@ module tpf_tb;
+@@ -1197,6 +1197,11 @@ module tpf_tb;
+     finished = 1;
+     $display("FIGURE hit_latency_max %0d", latency_max);
+     $display("FIGURE demand_responses %0d", responses_total);
++    if (test == "dist_cap" && errors > 0) begin
++      $display("BENCH FAIL %0d errors, in %s", errors, dist_cap_failures());
++      $finish;
++      return;
++    end
+     if (errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -1219,6 +1224,11 @@ module tpf_tb;
          "directed":   watchdog_us = 80;
          "murphi":     watchdog_us = 80;
          "epoch_wrap": watchdog_us = 10;
@@ -106,10 +118,11 @@ index 738f396..c8087e6 100644
 +        "dist_cap_write":  watchdog_us = 30;
 +        "dist_cap_regs":   watchdog_us = 40;
 +        "dist_cap_b2b":    watchdog_us = 20;
++        "dist_cap":        watchdog_us = 110;
          default:      watchdog_us = 60;
        endcase
      end
-@@ -1244,6 +1248,10 @@ module tpf_tb;
+@@ -1244,6 +1254,11 @@ module tpf_tb;
        "directed":   run_directed();
        "murphi":     run_murphi();
        "epoch_wrap": run_epoch_wrap();
@@ -117,10 +130,11 @@ index 738f396..c8087e6 100644
 +      "dist_cap_write":  run_dist_cap_write();
 +      "dist_cap_regs":   run_dist_cap_regs();
 +      "dist_cap_b2b":    run_dist_cap_b2b();
++      "dist_cap":        run_dist_cap();
        default: fail({"unknown test ", test});
      endcase
      finish_run();
-@@ -3440,4 +3448,541 @@ module tpf_tb;
+@@ -3440,4 +3455,650 @@ module tpf_tb;
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -357,7 +371,7 @@ index 738f396..c8087e6 100644
 +    cap_report(where);
 +  endtask
 +
-+  task automatic run_dist_cap_values();
++  task automatic dist_cap_values_test();
 +    power_up();
 +    configure_standard();
 +    l2.latency_min = 2;
@@ -369,7 +383,6 @@ index 738f396..c8087e6 100644
 +    quiesce("dist_cap_values");
 +    check_idle_status("dist_cap_values");
 +    check_counters("dist_cap_values");
-+    $display("FIGURE cycles %0d", cycle);
 +  endtask
 +
 +  // DIST_CAP WRITE DURING A STREAM
@@ -442,7 +455,7 @@ index 738f396..c8087e6 100644
 +    cap_report(where);
 +  endtask
 +
-+  task automatic run_dist_cap_write();
++  task automatic dist_cap_write_test();
 +    int next;
 +    int caps[7] = '{0, 2, 1, 3, 0, 1, 0};
 +    power_up();
@@ -477,7 +490,6 @@ index 738f396..c8087e6 100644
 +    quiesce("dist_cap_write");
 +    check_idle_status("dist_cap_write");
 +    check_counters("dist_cap_write");
-+    $display("FIGURE cycles %0d", cycle);
 +  endtask
 +
 +  // DIST_CAP REGISTER
@@ -520,7 +532,7 @@ index 738f396..c8087e6 100644
 +    demand_check(block, EXPECT_MISS);
 +  endtask
 +
-+  task automatic run_dist_cap_regs();
++  task automatic dist_cap_regs_test();
 +    logic [31:0] held[10];
 +    logic [31:0] again[10];
 +    logic [31:0] status;
@@ -590,7 +602,6 @@ index 738f396..c8087e6 100644
 +    expect_control(32'h1, "after PF_EN following the core reset");
 +    quiesce("dist_cap_regs");
 +    check_idle_status("dist_cap_regs");
-+    $display("FIGURE cycles %0d", cycle);
 +  endtask
 +
 +  // DIST_CAP WITH BACK-TO-BACK QUADS
@@ -641,7 +652,7 @@ index 738f396..c8087e6 100644
 +    end
 +  endtask
 +
-+  task automatic run_dist_cap_b2b();
++  task automatic dist_cap_b2b_test();
 +    power_up();
 +    configure_standard();
 +    set_descriptor(CAP_DESC, 32'h0400_0000, 8, 8, 0, 1);
@@ -658,6 +669,118 @@ index 738f396..c8087e6 100644
 +    quiesce("dist_cap_b2b");
 +    check_idle_status("dist_cap_b2b");
 +    check_counters("dist_cap_b2b");
++  endtask
++
++  // DIST_CAP RUNS
++  task automatic run_dist_cap_values();
++    dist_cap_values_test();
++    $display("FIGURE cycles %0d", cycle);
++  endtask
++
++  task automatic run_dist_cap_write();
++    dist_cap_write_test();
++    $display("FIGURE cycles %0d", cycle);
++  endtask
++
++  task automatic run_dist_cap_regs();
++    dist_cap_regs_test();
++    $display("FIGURE cycles %0d", cycle);
++  endtask
++
++  task automatic run_dist_cap_b2b();
++    dist_cap_b2b_test();
++    $display("FIGURE cycles %0d", cycle);
++  endtask
++
++  // The sign-off list has room for one run of these tests at tpf_b1, so run dist_cap takes the four
++  // in turn. Each begins from the bench state of time zero and then its own power-up, which resets
++  // both domains, as in its own run.
++  string dist_cap_tests[4] = '{"dist_cap_values", "dist_cap_write", "dist_cap_regs", "dist_cap_b2b"};
++  int    dist_cap_errors_before[4];
++  int    dist_cap_errors_after[4];
++  int    dist_cap_started = 0;
++  int    dist_cap_ended = 0;
++
++  // Tests that failed, stopped or were never reached, with their error counts.
++  function automatic string dist_cap_failures();
++    string parts[$];
++    string failures;
++    int    count;
++    for (int i = 0; i < 4; i++) begin
++      count = ((i < dist_cap_ended) ? dist_cap_errors_after[i] : errors) - dist_cap_errors_before[i];
++      if (i >= dist_cap_started) begin
++        parts.push_back({dist_cap_tests[i], " (not run)"});
++      end else if (i >= dist_cap_ended) begin
++        parts.push_back($sformatf("%s (%0d errors, stopped)", dist_cap_tests[i], count));
++      end else if (count > 0) begin
++        parts.push_back($sformatf("%s (%0d errors)", dist_cap_tests[i], count));
++      end
++    end
++    if (parts.size() == 0) return "no test";
++    failures = parts[0];
++    for (int i = 1; i < parts.size(); i++) failures = {failures, ", ", parts[i]};
++    return failures;
++  endfunction
++
++  // Bench settings and history back to their values at time zero, and the generator reseeded. The
++  // start is put just after a core_clk edge, so that the power-up releases the core reset clear of one.
++  task automatic restart_bench();
++    tick();
++    traffic_mode = 0;
++    request_log.delete();
++    confidence_log.delete();
++    result_of.delete();
++    next_tag = 0;
++    demand_expect_now = EXPECT_ANY;
++    for (int i = 0; i < 64; i++) begin
++      set_last_request[i] = -1;
++      set_last_miss[i] = -1;
++    end
++    last_cancel_cycle = -1;
++    clear_end_cycle = -1;
++    last_ready_low_cycle = -1000;
++    generation_floor = 0;
++    check_allowed = 0;
++    allowed_blocks.delete();
++    forget_stream_keys();
++
++    cap_x0 = 0;
++    cap_y0 = 0;
++    cap_key = -1;
++    cap_accepted.delete();
++    cap_owner.delete();
++    cap_requests.delete();
++    cap_distance.delete();
++    cap_problems = 0;
++    cap_first_problem = "";
++
++    l2.ready_percent = 100;
++    l2.hold_ready = 0;
++    l2.hold_fills = 0;
++    l2.latency_min = 2;
++    l2.latency_max = 6;
++    l2.in_order = 0;
++    l2.release_delay = 0;
++    l2.generation = 0;
++    random_seed(seed);
++  endtask
++
++  task automatic run_dist_cap();
++    for (int i = 0; i < 4; i++) begin
++      dist_cap_errors_before[i] = errors;
++      dist_cap_started = i + 1;
++      $display("TEST %0t %s", $time, dist_cap_tests[i]);
++      if (i > 0) restart_bench();
++      case (i)
++        0: dist_cap_values_test();
++        1: dist_cap_write_test();
++        2: dist_cap_regs_test();
++        default: dist_cap_b2b_test();
++      endcase
++      dist_cap_errors_after[i] = errors;
++      dist_cap_ended = i + 1;
++      $display("TEST %0t %s: %0d errors", $time, dist_cap_tests[i], errors - dist_cap_errors_before[i]);
++    end
 +    $display("FIGURE cycles %0d", cycle);
 +  endtask
 +
