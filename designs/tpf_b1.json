@@ -75,10 +75,7 @@
       "+test=directed",
       "+test=murphi",
       "+test=epoch_wrap",
-      "+test=dist_cap_values",
-      "+test=dist_cap_write",
-      "+test=dist_cap_regs",
-      "+test=dist_cap_b2b"
+      "+test=dist_cap"
     ]
   },
   "spec": "doc/spec.rst",

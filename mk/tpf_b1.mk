@@ -7,7 +7,7 @@ B1_SRC := $(B1_BUILD)/src
 B1_PATCHES := $(wildcard eco/bench.patch eco/rtl.patch)
 B1_SIGNOFF_CFG := signoff/tpf_b1.toml
 
-B1_SIM_RUNS = $(SIM_RUNS);+test=dist_cap_values;+test=dist_cap_write;+test=dist_cap_regs;+test=dist_cap_b2b
+B1_SIM_RUNS = $(SIM_RUNS);+test=dist_cap
 
 .PHONY: b1-src b1-bench b1-synth b1-own-checks b1-views b1-views-commit b1-bench-signoff spare-use
 
