@@ -210,12 +210,15 @@ rewired, every other one still tied)::
 Sign-off
 --------
 
-Groups logic, timing, layout and decks (``build/signoff/b1-pre``), all passing::
+Groups logic, timing, layout and decks first (``build/signoff/b1-pre``, 22 passed), then the whole run with
+``--record`` in the working checkout at commit db8d554 (the bench's DIST_CAP tests as one run)::
 
-   SIGNOFF PARTIAL tpf_b1 (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench,
-   coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+   signoff run signoff/tpf_b1.toml --record
+   SIGNOFF PASS tpf_b1: 31 passed; not applicable: antenna, levels, record
 
-Frozen against ``tpf_b0``'s final layout with ``base_layers``: 0 cells added, removed, resized or moved, 135 nets
+The bench passed its 12 runs on the RTL, the gate simulation every run on the resynthesized and on the fixed
+netlist (24 items), and the locked goals ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` hold at 0. Frozen against ``tpf_b0``'s final layout with ``base_layers``: 0 cells added, removed, resized or moved, 135 nets
 rerouted. Setup +29.9 ps (SS), hold +11.1 ps (FF), static drop 0.93%, power 78.2 mW, clock skew 35 ps, the same
 as ``tpf_b0`` within 0.1 ps: no worst path of the block passes through the fix. ``equiv`` (against the
 resynthesized netlist) and ``rtl`` (against the patched Verilog) pass.
@@ -238,3 +241,68 @@ stages as hints, ended without an answer ("no relation between the registers was
 seen to fail once: with one input of ``spare_g01_nor2`` put back on its tie net it ends ``NOT-EQUIVALENT (exit
 1)``. The spare-use check fails on the same kind of fault in sign-off's ``faults`` check.
 
+Power split
+-----------
+
+``make power-split`` beside the released levels and ``tpf_b0``:
+
+==========  ==========  ==========  ==========  ==========  ==========
+mW                 tpf     tpf_eco    tpf_1ghz      tpf_b0      tpf_b1
+==========  ==========  ==========  ==========  ==========  ==========
+clock tree        3.43        3.52        3.90        3.55        3.55
+registers         7.74        7.77        8.59        7.81        7.81
+logic             3.79        4.04        4.54        4.02        4.03
+macros           62.73       62.78       69.54       62.76       62.76
+total            77.69       78.10       86.57       78.15       78.15
+==========  ==========  ==========  ==========  ==========  ==========
+
+Worst paths
+-----------
+
+``make worst-paths PATHS_RUN=build/signoff/tpf_b1``, five a mode, corner and check. None passes through the
+fix:
+
+===============  =====  ===================================================  ===================================================  ==========  ==========  ==========
+Mode and corner  Check  Start                                                End                                                  Slack (ps)  Cells (ps)  Wires (ps)
+===============  =====  ===================================================  ===================================================  ==========  ==========  ==========
+func SS          setup  ``u_quad_intake.q0_dvdx[3]$_DFF_P_/QN``              ``u_quad_intake.q2_length_x[34]$_DFF_P_/D``          +29.9       1008.0      3.5
+func SS          setup  ``u_quad_intake.q0_dvdy[1]$_DFF_P_/QN``              ``u_quad_intake.q2_length_y[24]$_DFF_P_/D``          +33.6       1004.7      3.4
+func SS          setup  ``u_quad_intake.q0_dvdy[1]$_DFF_P_/QN``              ``u_quad_intake.q2_length_y[23]$_DFF_P_/D``          +34.0       1000.9      3.2
+func SS          setup  ``u_quad_intake.q0_dvdx[3]$_DFF_P_/QN``              ``u_quad_intake.q2_length_x[35]$_DFF_P_/D``          +36.8       997.1       3.6
+func SS          setup  ``u_quad_intake.q0_dvdx[3]$_DFF_P_/QN``              ``u_quad_intake.q2_length_x[32]$_DFF_P_/D``          +38.4       997.0       3.6
+func SS          hold   ``u_demand.dmd_rsp_data[308]$_DFF_P_/QN``            ``u_demand.dmd_rsp_data[184]$_DFF_P_/SI``            +33.3       66.5        0.2
+func SS          hold   ``u_dup_filter.buffer_tail[6]$_DFFE_PP_/QN``         ``u_dup_filter.buffer_tail[14]$_DFFE_PP_/SI``        +33.4       58.1        0.1
+func SS          hold   ``u_dup_filter.g_fifo[2].candidate[36]$_DFF_P_/QN``  ``u_dup_filter.g_fifo[3].candidate[36]$_DFF_P_/SI``  +33.6       60.8        0.2
+func SS          hold   ``u_stream_pred.q4_conf[2]$_SDFF_PP0_/QN``           ``u_stream_pred.q4_bx[12]$_DFF_P_/SI``               +34.2       59.1        0.2
+func SS          hold   ``u_quad_intake.q0_key[9]$_DFF_P_/QN``               ``u_quad_intake.q2_length_y[3]$_DFF_P_/SI``          +34.2       61.8        0.1
+func FF          setup  ``l2_req_ready``                                     ``u_issue_queue.slot_live[30]$_SDFF_PP0_/D``         +265.6      156.2       17.2
+func FF          setup  ``l2_req_ready``                                     ``u_issue_queue.slot_dtag_done[30]$_SDFF_PP0_/D``    +269.8      149.2       17.4
+func FF          setup  ``l2_req_ready``                                     ``u_issue_queue.slot_sent[30]$_SDFF_PP0_/D``         +271.5      149.6       17.1
+func FF          setup  ``l2_req_ready``                                     ``u_issue_queue.u_request_gate.u_icg/ENA``           +271.5      82.8        16.8
+func FF          setup  ``l2_req_ready``                                     ``u_issue_queue.slot_discard[30]$_SDFF_PP0_/D``      +271.8      148.3       17.2
+func FF          hold   ``apb_pwdata[1]``                                    ``u_apb_bridge.cfg_wdata[1]$_DFFE_PP_/D``            +11.1       25.8        5.2
+func FF          hold   ``apb_pwdata[10]``                                   ``u_apb_bridge.cfg_wdata[10]$_DFFE_PP_/D``           +11.3       25.8        5.4
+func FF          hold   ``apb_pwdata[6]``                                    ``u_apb_bridge.cfg_wdata[6]$_DFFE_PP_/D``            +11.4       25.5        5.7
+func FF          hold   ``apb_pwdata[2]``                                    ``u_apb_bridge.cfg_wdata[2]$_DFFE_PP_/D``            +11.5       26.0        5.5
+func FF          hold   ``apb_pwdata[29]``                                   ``u_apb_bridge.cfg_wdata[29]$_DFFE_PP_/D``           +11.6       25.3        4.9
+shift SS         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[3]$_DFFE_PP_/D``                  +59.5       970.2       52.5
+shift SS         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[2]$_DFFE_PP_/D``                  +132.4      923.7       23.7
+shift SS         setup  ``u_apb_bridge.cfg_addr[8]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[10]$_DFFE_PP_/D``                 +172.8      885.1       36.8
+shift SS         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[8]$_DFFE_PP_/D``                  +221.6      846.6       27.0
+shift SS         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[9]$_DFFE_PP_/D``                  +227.3      840.6       27.0
+shift SS         hold   ``u_demand.dmd_rsp_data[308]$_DFF_P_/QN``            ``u_demand.dmd_rsp_data[184]$_DFF_P_/SI``            +33.3       66.5        0.2
+shift SS         hold   ``u_dup_filter.buffer_tail[6]$_DFFE_PP_/QN``         ``u_dup_filter.buffer_tail[14]$_DFFE_PP_/SI``        +33.4       58.1        0.1
+shift SS         hold   ``u_dup_filter.g_fifo[2].candidate[36]$_DFF_P_/QN``  ``u_dup_filter.g_fifo[3].candidate[36]$_DFF_P_/SI``  +33.6       60.8        0.2
+shift SS         hold   ``u_stream_pred.q4_conf[2]$_SDFF_PP0_/QN``           ``u_stream_pred.q4_bx[12]$_DFF_P_/SI``               +34.2       59.1        0.2
+shift SS         hold   ``u_quad_intake.q0_key[9]$_DFF_P_/QN``               ``u_quad_intake.q2_length_y[3]$_DFF_P_/SI``          +34.2       61.8        0.1
+shift FF         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[3]$_DFFE_PP_/D``                  +591.5      451.3       55.3
+shift FF         setup  ``u_apb_bridge.cfg_addr[4]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[2]$_DFFE_PP_/D``                  +638.9      433.2       25.3
+shift FF         setup  ``u_apb_bridge.cfg_addr[3]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[10]$_DFFE_PP_/D``                 +640.0      400.9       58.1
+shift FF         setup  ``u_apb_bridge.cfg_addr[3]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[7]$_DFFE_PP_/D``                  +663.6      388.3       45.6
+shift FF         setup  ``u_apb_bridge.cfg_addr[3]$_DFFE_PP_/QN``            ``u_regs.cfg_rdata[5]$_DFFE_PP_/D``                  +674.3      376.0       47.5
+shift FF         hold   ``apb_pwdata[1]``                                    ``u_apb_bridge.cfg_wdata[1]$_DFFE_PP_/D``            +11.1       25.8        5.2
+shift FF         hold   ``apb_pwdata[10]``                                   ``u_apb_bridge.cfg_wdata[10]$_DFFE_PP_/D``           +11.3       25.8        5.4
+shift FF         hold   ``apb_pwdata[6]``                                    ``u_apb_bridge.cfg_wdata[6]$_DFFE_PP_/D``            +11.4       25.5        5.7
+shift FF         hold   ``apb_pwdata[2]``                                    ``u_apb_bridge.cfg_wdata[2]$_DFFE_PP_/D``            +11.5       26.0        5.5
+shift FF         hold   ``apb_pwdata[29]``                                   ``u_apb_bridge.cfg_wdata[29]$_DFFE_PP_/D``           +11.6       25.3        4.9
+===============  =====  ===================================================  ===================================================  ==========  ==========  ==========

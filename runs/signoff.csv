@@ -107,6 +107,42 @@ tpf_b0,setup_slack_ns,0.029893
 tpf_b0,synth_cells,41254
 tpf_b0,timed_endpoints,48666
 tpf_b0,wire_length_um,374989
+tpf_b1,bench_allocations_per_cycle,0.438
+tpf_b1,bench_apb_access_pclk_cycles,6
+tpf_b1,bench_bank_bytes_per_cycle,63.97
+tpf_b1,bench_burst_allocations,16
+tpf_b1,bench_burst_allocations_per_cycle,0.517
+tpf_b1,bench_burst_ready_low_cycles,21
+tpf_b1,bench_cycles,7031
+tpf_b1,bench_demand_responses,1717
+tpf_b1,bench_demands_per_cycle,0.562
+tpf_b1,bench_dr2_candidates_per_allocation,5.4
+tpf_b1,bench_dr2_steady_allocations,80
+tpf_b1,bench_fill_burst_fills_per_cycle,1
+tpf_b1,bench_fills_per_cycle,0.437
+tpf_b1,bench_hit_latency_max,5
+tpf_b1,bench_hits_per_cycle,0.562
+tpf_b1,bench_l2_issues_per_cycle,0.438
+tpf_b1,bench_predictions_per_cycle,1.35
+tpf_b1,bench_quads_per_cycle,1
+tpf_b1,bench_queue_full_blocks,72
+tpf_b1,bench_starved_fill_credit_cycles,16
+tpf_b1,bench_starved_fill_cycles,8
+tpf_b1,bench_window_end_ns,4021.6
+tpf_b1,bench_window_start_ns,1798.2
+tpf_b1,cell_area_um2,8140.58
+tpf_b1,core_area_um2,24771.1
+tpf_b1,die_area_um2,25460
+tpf_b1,excepted_endpoints,4480
+tpf_b1,exceptions,16
+tpf_b1,hold_slack_ns,0.011068
+tpf_b1,max_delays_ns,11.1111
+tpf_b1,period_ns,1.1111
+tpf_b1,power_mw,78.1518
+tpf_b1,setup_slack_ns,0.0299
+tpf_b1,synth_cells,41288
+tpf_b1,timed_endpoints,48674
+tpf_b1,wire_length_um,376766
 tpf_eco,bench_allocations_per_cycle,0.438
 tpf_eco,bench_apb_access_pclk_cycles,6
 tpf_eco,bench_bank_bytes_per_cycle,63.97
