@@ -3,9 +3,9 @@ b0-1: revision B base layers with spare cells
 
 Level ``tpf_b0`` is the RTL of release 1.0 built at 900 MHz on the revised kit from synthesis on, with the speed
 grade's flow, tpf's value set, outline, pins and macro places, and a spare-cell stage after the first global
-placement (specification, section "Spare plan"). The layout was built in the working checkout with 8 threads from
-the inputs of commit f5f0f95 (the spare stage and its settings as of commit 7e623fe, the tie nets renamed in
-commit 6e3991a's parent), and signed off with 8 threads::
+placement (specification, section "Spare plan"). The layout was built in the working checkout with 8 threads at
+commit 833f3f8 (the spare stage and its settings of commit 7e623fe, the tie nets renamed in commit 501dbb3), and
+signed off there with 8 threads::
 
    make b0-finish b0-views b0-own-checks
    signoff run signoff/tpf_b0.toml --record
