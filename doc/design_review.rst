@@ -339,8 +339,8 @@ listed.
        unchanged. Two spare flops hold the uncapped bits for the Q2 forwarding only, so the
        one-cycle confidence update still holds for back-to-back quads.
      - sign-off setup at ``tpf_b1``, with the worst candidate-block and forwarding paths beside
-       ``tpf_b0``'s in the run record; the locked confidence test and ``dist_cap_b2b`` at
-       ``tpf_b1``
+       ``tpf_b0``'s in run b1-1; the locked confidence test and the back-to-back part of the
+       ``dist_cap`` run at ``tpf_b1``
    * - RB-2
      - The model, bench and RTL changes were one patch, so a misreading of ``DIST_CAP`` written
        into all three would pass bench, coverage, mutants and both equivalence checks, and the
@@ -348,15 +348,15 @@ listed.
      - serious
      - Two patches. The bench and model patch is written first, from the interface's
        ``DIST_CAP`` row, by another author than the RTL patch, lands before it, and only adds.
-     - commit order in ``eco/``; the bench patch's new runs fail on revision A RTL; mutants at
-       ``tpf_b1``
+     - commit order in ``eco/`` (bench patch a3c56cd before RTL patch 717090e); the ``dist_cap``
+       run fails on revision A RTL; mutants at ``tpf_b1`` (run b1-1)
    * - RB-3
      - A CTRL write while a stream runs: with the cap taken at Q3, the quad in Q4 at the write
        edge still uses the old cap, against "from the edge of its write on".
      - minor
      - The interface lets quads in Q3 or Q4 at the write take either cap, as for descriptor and
        ``PF_EN`` writes, and the test of a write during a stream allows it.
-     - ``dist_cap_write`` at ``tpf_b1``
+     - the write-during-a-stream part of the ``dist_cap`` run at ``tpf_b1``
    * - RB-4
      - Every spare flop was on ``core_clk``, so a fix in the APB bridge had none, and a core
        spare on chain 0 would mix clocks on one chain.
