@@ -1362,6 +1362,247 @@ collision outcomes).
 The change adds two register flops with an enable and a synchronous reset, two Q3 flops, the
 cap logic on two flop inputs, the forwarding of two bits and the read-back of two bits.
 
+Revision C: a compact derivative
+================================
+
+The GPU places 48 copies of the tile, so its area counts 48 times. Revision C is revision B1's
+RTL, bench and spare plan in a die of at most 21,650 um2, 15% below tpf's 25,460 um2, on new
+base masks (level ``tpf_c0``). It keeps tpf's clock, port budgets, ports, edges and pin order.
+The figures below come from the level's value set, which the floorplan script and the
+floorplan rules check read.
+
+Outline
+-------
+
+The die area is the target and the outline follows from it. With tpf's core margin (1.08 um on
+each side) and the 0.27 um row, the largest 1.25:1 core whose die fits has 480 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+   * - 480
+     - 162.000 x 129.600
+     - 164.160 x 131.760
+     - 21,630, 15.0% below tpf
+   * - 481
+     - 162.324 x 129.870
+     - 164.484 x 132.030
+     - 21,717, over the target
+
+The core width is the largest multiple of the 0.054 um site not above 1.25 times the height.
+The first synthesis of revision B1's RTL for this level gives 6,383.0 um2 of standard cells
+(41,301 cells, the same netlist as ``tpf_b1``'s resynthesis), and the 13 macros take
+6,601.1 um2, so the starting utilization is 12,984 / 20,995 = 61.8%. The value set records
+the core and this figure, and the floorplan script stops if either differs.
+
+Width budget
+------------
+
+The core loses 14.1 um of width against tpf. The banks and the tag column keep their widths,
+and the three channels go from 18, 20 and 20 um to their 15 um floor, which gives 13 um, so the
+west logic loses the remaining 1.1 um. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tpf (um)
+     - ``tpf_c0`` (um)
+     - Budget (um)
+   * - West logic
+     - 36.6
+     - 35.3
+     - 35.0
+   * - Tag and table column
+     - 14.63
+     - 14.63
+     -
+   * - Tag channel
+     - 18.0
+     - 15.1
+     - 15.0
+   * - B0 and B1
+     - 33.44
+     - 33.44
+     -
+   * - Bank channel
+     - 20.0
+     - 15.05
+     - 15.0
+   * - B2 and B3
+     - 33.44
+     - 33.44
+     -
+   * - East strip
+     - 20.0
+     - 15.03
+     - 15.0
+
+The channel settings are a few hundredths above 15 um, because the banks snap to the site grid
+and the tag column moves by less than one track for its pins. The floorplan script fails if
+any channel or the west logic falls below its budget, so a later widening cannot come silently
+out of the west logic. Vertically the column keeps tpf's 16 um under the demand tags; the gap
+below the register file shrinks from 18 to 16 um, which leaves 15.4 um between the two tag
+copies, above the 15 um floor.
+
+The banks keep tpf's arrangement: two back-to-back pairs flush with the south edge, 84 um
+tall, so the north strip above them shrinks from 56.6 to 45.6 um.
+
+Regions
+-------
+
+We expect each region to keep the cell area that it has in ``tpf_b0``'s routed layout, since
+the logic and its pins stay on the same side of the same macros. Over the smaller regions that
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area, ``tpf_b0`` (um2)
+     - Cells routed, ``tpf_b0`` (um2)
+     - Density, ``tpf_b0``
+     - Free area, ``tpf_c0`` (um2)
+     - Expected density
+   * - West logic
+     - 5,138
+     - 2,478
+     - 48%
+     - 4,578
+     - 54%
+   * - Tag column
+     - 1,075
+     - 492
+     - 46%
+     - 913
+     - 54%
+   * - Tag channel
+     - 1,516
+     - 698
+     - 46%
+     - 1,267
+     - 55%
+   * - Bank channel
+     - 1,682
+     - 683
+     - 41%
+     - 1,265
+     - 54%
+   * - East strip
+     - 1,680
+     - 624
+     - 37%
+     - 1,263
+     - 49%
+   * - North strip
+     - 7,077
+     - 3,166
+     - 45%
+     - 5,107
+     - 62%
+
+Free area is the region less its macros; cell area leaves out taps, fill and decaps. The
+north strip loses 28% of its area and keeps the fill port register and the fill buffer, so it
+takes the largest rise. The first global placement is judged by each region's peak density
+in bins of 5.4 um beside ``tpf_b0``'s at the same stage, by a global route of the placed
+design, and by placed timing at the slow corner within 5% of the period. Where the north strip
+runs denser than ``tpf_b0``'s routed layout, the fill buffer's per-bank slices go beside their
+banks in the channels.
+
+Pins
+----
+
+Every pin keeps tpf's edge and its place in tpf's order along that edge. A coordinate along an
+edge maps piecewise linearly from tpf's die to this one, through points that follow the
+macros: the core edges, the west edge of the tag column, the west edge of B0, the east edge of
+B3 and, on the east and west edges, the top of the banks. Each group so stays over the logic
+that it serves, as in tpf. The mapped pins go onto their layer's tracks (0.048 um) at least two
+tracks apart, in order. The spans that result are in the value set, and the floorplan rules
+check holds each group to its span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - tpf (um)
+     - ``tpf_c0`` (um)
+     - Over
+   * - ``l2_req_``
+     - North
+     - 50
+     - 55.4 to 89.1
+     - 52.6 to 83.9
+     - tag channel and B0, the issue queue's corner
+   * - ``l2_fill_``
+     - North
+     - 519
+     - 90.9 to 162.6
+     - 85.6 to 153.8
+     - north strip above B1 to B3
+   * - ``dmd_rsp_``
+     - East
+     - 522
+     - 2.0 to 89.4
+     - 2.0 to 88.6
+     - east strip beside B3
+   * - ``dmd_req_``
+     - West
+     - 42
+     - 4.1 to 47.5
+     - 4.1 to 47.5
+     - west logic
+   * - ``quad_``
+     - West
+     - 162
+     - 47.6 to 140.7
+     - 47.6 to 130.3
+     - west logic
+   * - ``apb_``, ``scan_``, ``core_rst_n``
+     - South
+     - 150
+     - 12.9 to 170.6
+     - 12.5 to 158.1
+     -
+   * - ``core_clk``
+     - South
+     - 1
+     - 5.1
+     - 5.0
+     - south-west corner
+
+``l2_fill_`` is the densest group, 519 pins over 68 um, one pin in 0.13 um or 2.7 M5 tracks.
+
+Power grid
+----------
+
+The grid keeps tpf's layers, widths and pitches. The macros draw the same current, and their
+share of the drop (12 mV for a tag, from the M4 pins up) depends only on the straps over and
+near each macro, which keep their pitch. Every macro still has one M7 strap of each net over
+it, since the narrowest, the register file, is 8.36 um wide and the straps of a net repeat
+every 5.4 um. The standard cells draw the same 14.9 mW from about 13,800 um2 of rows instead
+of 17,420, so their current density rises by a quarter: 1.5 uA/um2 on average and about
+5.5 in the worst 10 um square. A rail pair then drops about 0.13 mV and a stack about 0.9 mV,
+so a standard cell sees about 8.5 mV of the 14 mV. The M8 and M9 straps are shorter, which
+lowers their share.
+
+Spares
+------
+
+The spare plan of revision B holds, with the grid laid again over the new core: 8 columns by 6
+rows at 20.25 x 21.6 um, 48 groups, so every site lies within about 15 um of a group in open
+rows. Revision B1's fix drew 19 of the 48 NAND2 spares, all in the west half, and used no OAI22
+or XOR2. One fix is one sample, so we keep every cell of the mix, and each group of
+``tpf_c0`` takes a second ``NAND2x1_ASAP7_75t_R``: a NAND2 is the gate that a patch maps to
+most, and the fix left only five of the 24 in the west half. The 48 extra cells take about
+4 um2. A group then holds 13 cells, and the level has 628 spares with the three APB flops and
+their tie.
+
 Targets
 =======
 

@@ -10,13 +10,21 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TRANSPARENT = ("BUF", "HB", "INV")
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in open(path):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*(;#.*)?$", line)
         if not match:
             continue
         value = match.group(2).strip()
+        reference = re.fullmatch(r"\$(\w+)", value)
+        if reference and reference.group(1) in settings:
+            settings[match.group(1)] = settings[reference.group(1)]
+            continue
+        budget = re.fullmatch(r"\[expr \{\$(\w+) \+ ([\d.]+)\}\]", value)
+        if budget and budget.group(1) in settings:
+            settings[match.group(1)] = settings[budget.group(1)] + float(budget.group(2))
+            continue
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1].split()
             if len(value) == 1:
@@ -107,10 +115,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--level", help="settings of a level, read after the shared ones")
+    parser.add_argument("--values", help="value set of a level with its own outline, budgets and pin spans")
     parser.add_argument("--chains", help="chain list of the stitch step, compared with the traced chains")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
+    for path in (options.values, options.level):
+        if path:
+            read_settings(path, settings)
     sizes = read_sizes(options.platform)
     design = read_def(options.def_file)
     check = Checker()
@@ -130,6 +143,13 @@ def main():
         return (x, y, x + width, y + height)
 
     # OUTLINE AND UTILIZATION
+    if "die_area_target" in settings:
+        die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
+        print(f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, {die_area:.0f} um2")
+        check.require(die_area <= settings["die_area_target"], f"die area {die_area:.0f} um2 over {settings['die_area_target']:.0f}")
+        outline = [float(value) for value in settings["core_outline"]]
+        check.require(abs(core_width - outline[0]) < 0.001 and abs(core_height - outline[1]) < 0.001,
+                      f"core {core_width:.3f} x {core_height:.3f} um, not the value set's {outline[0]} x {outline[1]}")
     aspect = core_width / core_height
     check.require(abs(aspect - settings["core_aspect"]) < 0.01, f"core aspect {aspect:.3f}, not {settings['core_aspect']}")
     unplaced = [n for n, c in components.items() if c["status"] is None or c["place"] is None]
@@ -163,8 +183,9 @@ def main():
             check.require(components[name]["status"] in ("FIXED", "FIRM"), f"{name} is not fixed")
         b = [box(n) for n in banks]
         check.require(abs(b[0][2] - b[1][0]) < near and abs(b[2][2] - b[3][0]) < near, "banks are not back to back in pairs")
-        check.require(b[2][0] - b[1][2] >= settings["min_channel"], f"bank channel {b[2][0] - b[1][2]:.2f} um")
-        check.require(core[2] - b[3][2] >= settings["min_channel"], f"east strip {core[2] - b[3][2]:.2f} um")
+        channel = settings.get("channel_budget", settings["min_channel"])
+        check.require(b[2][0] - b[1][2] >= channel, f"bank channel {b[2][0] - b[1][2]:.2f} um")
+        check.require(core[2] - b[3][2] >= channel, f"east strip {core[2] - b[3][2]:.2f} um")
         for column in (demand, prefetch):
             boxes = [box(n) for n in column]
             for name in column:
@@ -174,13 +195,16 @@ def main():
                           "tags in a column are not one gap apart")
         d0, p0 = box(demand[0]), box(prefetch[0])
         check.require(box(prefetch[0])[1] > box(demand[3])[3], "prefetch tags do not stand above the demand tags")
-        check.require(b[0][0] - d0[2] >= settings["min_channel"], f"tag channel {b[0][0] - d0[2]:.2f} um")
+        check.require(b[0][0] - d0[2] >= channel, f"tag channel {b[0][0] - d0[2]:.2f} um")
         check.require(p0[1] - box(demand[3])[3] >= settings["min_channel"], "gap between tag columns too narrow")
         table = box(tables[0])
         check.require(components[tables[0]]["place"][2] == "N", "register file is not R0")
         check.require(abs(table[3] - core[3]) < track, "register file is not flush with the north core edge")
         check.require(table[1] - box(prefetch[3])[3] >= settings["min_channel"], "register file too close to the tags")
-        check.require(d0[0] - core[0] >= settings["min_channel"], "no room west of the tag column")
+        west = settings.get("west_logic_budget", settings["min_channel"])
+        check.require(d0[0] - core[0] >= west, f"west logic {d0[0] - core[0]:.2f} um, under {west}")
+        print(f"width: west logic {d0[0] - core[0]:.2f}, tag channel {b[0][0] - d0[2]:.2f}, "
+              f"bank channel {b[2][0] - b[1][2]:.2f}, east strip {core[2] - b[3][2]:.2f} um")
 
     # KEEP-OUTS
     halo = settings["macro_halo"] - near
@@ -203,6 +227,8 @@ def main():
     sides = [("quad_*", "west"), ("dmd_req_*", "west"), ("dmd_rsp_*", "east"), ("l2_req_*", "north-west"),
              ("l2_fill_*", "north-east"), ("apb_*", "south"), ("scan_*", "south"), ("core_rst_n", "south"),
              ("core_clk", "south-west")]
+    words = settings.get("pin_spans", [])
+    spans = [(words[i], words[i + 1], float(words[i + 2]), float(words[i + 3])) for i in range(0, len(words), 4)]
     allowed = ROUTING_LAYERS[ROUTING_LAYERS.index(settings["signal_min_layer"]) - 1:
                              ROUTING_LAYERS.index(settings["signal_max_layer"]) + 1]
     for name, pin in design["pins"].items():
@@ -215,6 +241,13 @@ def main():
                 abs(y - die_y0) < 0.5: "south", abs(y - die_y1) < 0.5: "north"}.get(True, "inside")
         wanted = next((s for p, s in sides if fnmatch.fnmatch(name, p)), None)
         if not check.require(wanted is not None, f"pin {name} has no side rule"):
+            continue
+        span = next((s for s in spans if fnmatch.fnmatch(name, s[0])), None)
+        if span:
+            along = x if span[1] in ("north", "south") else y
+            check.require(side == span[1] and span[2] <= along <= span[3],
+                          f"pin {name} is on the {side} edge at ({x:.2f}, {y:.2f}), outside its span"
+                          f" {span[2]} to {span[3]} um of the {span[1]} edge")
             continue
         if wanted == "north-west":
             ok = side == "north" and x < (die_x0 + die_x1) / 2

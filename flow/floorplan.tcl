@@ -45,6 +45,29 @@ if {[info exists frozen_core]} {
   puts [format "outline: computed core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
   lassign $frozen_core core_width core_height
 }
+# A level with a die target takes the largest core of its aspect on the row grid whose die fits, and stops where
+# that core or the utilization it gives differs from the figures of its value set.
+if {[info exists die_area_target]} {
+  set rows [expr {int(sqrt($die_area_target / $core_aspect) / $row_height) + 1}]
+  while {$rows > 0} {
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {floor($core_aspect * $core_height / $site_width + 1e-6) * $site_width}]
+    if {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) <= $die_area_target} {
+      break
+    }
+    incr rows -1
+  }
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "outline: die target %.0f um2, %d rows, core %.3f x %.3f um, %.1f%% full" \
+    $die_area_target $rows $core_width $core_height [expr {100 * $utilization}]]
+  lassign $core_outline recorded_width recorded_height
+  if {abs($core_width - $recorded_width) > 0.001 || abs($core_height - $recorded_height) > 0.001} {
+    error "core $core_width x $core_height um differs from the value set's $core_outline"
+  }
+  if {abs($utilization - $start_utilization) > 0.005} {
+    error [format "starting utilization %.3f differs from the value set's %.3f" $utilization $start_utilization]
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.0f um2, %.1f%% full, %.3f:1), die %.3f x %.3f um" \
@@ -177,6 +200,16 @@ foreach {channel width} $channels {
   puts [format "channel %-14s %6.2f um" $channel $width]
   if {$width < $min_channel} {
     error "$channel is $width um wide, under $min_channel"
+  }
+}
+
+# A level with a width budget stops where a channel or the west logic falls below it.
+if {[info exists west_logic_budget]} {
+  foreach {channel budget} [list east_strip $channel_budget bank_channel $channel_budget tag_channel $channel_budget \
+                                 west_of_tags $west_logic_budget] {
+    if {[dict get $channels $channel] < $budget - 0.005} {
+      error "$channel is [dict get $channels $channel] um wide, under its budget of $budget"
+    }
   }
 }
 

@@ -49,7 +49,8 @@ b0-views-commit: b0-views
 # Count and mix of the spare cells, and the largest distance from a standard-cell site to a complete group. Their
 # area and leakage are added where the revised kit is built.
 SPARE_DEF ?= $(LAYOUT_BUILD)/final.def
+SPARE_SETTINGS ?= flow/levels/tpf_b0.tcl
 
 .PHONY: spare-report
 spare-report:
-	@$(PYTHON) flow/spare_report.py $(SPARE_DEF) flow/levels/tpf_b0.tcl $(if $(wildcard $(KIT_BUILD)/lib),--kit $(KIT_BUILD))
+	@$(PYTHON) flow/spare_report.py $(SPARE_DEF) $(SPARE_SETTINGS) $(if $(wildcard $(KIT_BUILD)/lib),--kit $(KIT_BUILD))
