@@ -15,6 +15,7 @@ PICTURE_TOOL ?= openroad
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 PIN_SOURCE ?=
+PIN_VALUES ?=
 export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS PIN_SOURCE LEVEL_SETTINGS
 export FLOW_DIR = flow
 
@@ -56,9 +57,9 @@ $(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(if $(PIN_SOURCE),$(LAYOUT_
                            $(call src,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl)
 	$(call layout_stage,place)
 
-$(LAYOUT_BUILD)/pins.tcl: $(PIN_SOURCE) $(call src,flow/pins_from_def.py)
+$(LAYOUT_BUILD)/pins.tcl: $(PIN_SOURCE) $(call src,flow/pins_from_def.py $(PIN_VALUES))
 	@mkdir -p $(LAYOUT_BUILD)
-	$(PYTHON) flow/pins_from_def.py $(PIN_SOURCE) > $@.part && mv $@.part $@
+	$(PYTHON) flow/pins_from_def.py $(PIN_SOURCE) $(addprefix --values ,$(PIN_VALUES)) > $@.part && mv $@.part $@
 
 $(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb $(call src,flow/report_place.tcl)
 	$(LAYOUT_RUN) -log $@ flow/report_place.tcl > /dev/null
@@ -125,3 +126,13 @@ $(LAYOUT_BUILD)/%.png: $(LAYOUT_BUILD)/%.odb $(call src,flow/picture.tcl)
 check-floorplan: $(LAYOUT_BUILD)/place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(LAYOUT_BUILD)/place.def --settings flow/settings.tcl \
 	  --chains $(LAYOUT_BUILD)/scan_chains.txt
+
+# PLACEMENT CONGESTION
+# A global route of the placed design, before the tree, with a map of its guides' demand over the tracks.
+place-congestion: $(LAYOUT_BUILD)/place.odb $(call src,flow/place_congestion.tcl flow/congestion_map.py)
+	$(LAYOUT_RUN) -log $(LAYOUT_BUILD)/place_congestion.log flow/place_congestion.tcl > /dev/null \
+	  || { tail -20 $(LAYOUT_BUILD)/place_congestion.log; exit 1; }
+	@grep -E 'GRT-9038|GRT-9011|^Total|^worst slack' $(LAYOUT_BUILD)/place_congestion.log
+	$(PYTHON) flow/congestion_map.py $(LAYOUT_BUILD)/place_guides.txt $(LAYOUT_BUILD)/place.def \
+	  --png $(LAYOUT_BUILD)/place_congestion.png
+	$(PYTHON) flow/region_density.py $(LAYOUT_BUILD)/place.def --platform $(PLATFORM_DIR)

@@ -50,7 +50,7 @@ own-checks:
 	  $(MAKE) -s --no-print-directory $$check > $(OWN_BUILD)/$$check.log 2>&1; result=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  case $$check in \
-	    scan-sim|slvt-share|banned-cells|macro-places|spare-report|spare-use) line=$$(grep -E "^(PASS|FAIL) $$check: " $(OWN_BUILD)/$$check.log | tail -n 1) ;; \
+	    scan-sim|slvt-share|banned-cells|macro-places|spare-report|spare-use|floorplan-rules) line=$$(grep -E "^(PASS|FAIL) $$check: " $(OWN_BUILD)/$$check.log | tail -n 1) ;; \
 	    xcheck) cycles=$$(grep -s '^FIGURE cycles' $(SIM_BUILD)/xcheck/run.log | cut -d' ' -f3); \
 	      line="$$check: four-state run of $${cycles:-no} cycles, $$(grep -s . $(SIM_BUILD)/xcheck/run.log | tail -n 1)" ;; \
 	    xcheck-netlist) cycles=$$(grep -s '^FIGURE cycles' $(OWN_BUILD)/xcheck/run.log | cut -d' ' -f3); \
