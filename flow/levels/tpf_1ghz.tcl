@@ -11,4 +11,4 @@ set setup_target_ps [expr {-0.05 * $core_period}]
 
 # STATIC DROP
 # The specification's macro powers are given at 900 MHz and scale with the clock.
-set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * 1111.1 / $core_period}}]
+set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * $macro_power_period / $core_period}}]

@@ -9,7 +9,7 @@ set dont_use_cells {DFFHQx4_* DFFLQ* SDF*_R DFF*_R ICG*_R}
 set setup_target_ps [expr {-0.05 * $core_period}]
 
 # STATIC DROP
-set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * 1111.1 / $core_period}}]
+set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * $macro_power_period / $core_period}}]
 
 # SPARE CELLS
 # The specification's spare plan: one group on each point of an 8 x 6 grid over the core, and three flops on
