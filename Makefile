@@ -23,15 +23,16 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # The sign-off command and our own checks run on the frozen block, on its kit-update ECO, on the 1 GHz speed grade,
-# and on revision B's base layers and metal fix. Every step runs, and any one failing fails the target.
-# SIGNOFF_FLAGS=--release applies the release bars; G1_, B0_ and B1_SIGNOFF_FLAGS give a level its own.
+# on revision B's base layers and metal fix, and on revision C. Every step runs, and any one failing fails the
+# target. SIGNOFF_FLAGS=--release applies the release bars; G1_, B0_, B1_ and C0_SIGNOFF_FLAGS give a level its own.
 SIGNOFF_FLAGS ?=
 G1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+C0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_CFG := signoff/tpf_eco.toml
 
-signoff: finish views eco eco-views 1ghz-finish 1ghz-views b0-finish b0-views b1-eco b1-views
+signoff: finish views eco eco-views 1ghz-finish 1ghz-views b0-finish b0-views b1-eco b1-views c0-finish c0-views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v || status=1; \
@@ -48,6 +49,8 @@ signoff: finish views eco eco-views 1ghz-finish 1ghz-views b0-finish b0-views b1
 	$(MAKE) --no-print-directory b0-own-checks || status=1; \
 	signoff run $(B1_SIGNOFF_CFG) $(B1_SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory b1-own-checks || status=1; \
+	signoff run $(C0_SIGNOFF_CFG) $(C0_SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory c0-own-checks || status=1; \
 	exit $$status
 
 clean:

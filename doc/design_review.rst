@@ -383,3 +383,71 @@ listed.
      - minor
      - Macro places are among the own checks of both new levels.
      - own checks at ``tpf_b0`` and ``tpf_b1``
+
+Revision C review
+=================
+
+The plan for revision C (level ``tpf_c0``) was reviewed once before its work began, by reading
+and recomputing only. The findings below were settled in the work order and are covered as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RC-1
+     - The plan held both a 62% starting utilization and a die of at most 21,650 um2. The
+       largest 1.25:1 core on the row grid under that die has 480 rows (162.0 x 129.6 um), which
+       at 62% takes only 40 um2 more synthesized area than tpf's, so a netlist 1% larger fails
+       one rule or the other.
+     - serious
+     - The die area is the target. The core is the largest 1.25:1 core whose die fits, and
+       the starting utilization is what the first synthesis of revision B1 gives there
+       (61.8%), recorded in the value set. The floorplan script stops if either differs.
+     - sign-off ``die_area_um2`` at ``tpf_c0``; the floorplan rules check, which reads the
+       value set (runs c0-1 and release-4)
+   * - RC-2
+     - Averaged over the area beside the macros the routed cells fill about 57%, but the
+       channels hold only bank and port registers, so the west logic and the north strip carry
+       most of the rise, and the north strip loses 28% of its area while it keeps the fill
+       buffer and fill port register.
+     - serious
+     - The first global placement is judged by each region's peak bin density beside
+       ``tpf_b0``'s at the same stage, with a global route of the placement; the fill buffer's
+       per-bank slices go beside their banks if the north strip runs denser than ``tpf_b0``
+       routed.
+     - run c0-1: region densities of both levels, overflow and the congestion map of the
+       placement
+   * - RC-3
+     - After three failed attempts the plan built "the smallest outline that closes", but the
+       floorplan rules check held 62% and would fail every run of that layout, with no way to
+       list it.
+     - serious
+     - The floorplan rules check reads outline and utilization from the level's value set; a
+       fallback outline would be chosen from the attempts' results, the value set changed
+       with it, and the die area listed as pending with its figure.
+     - floorplan rules check at ``tpf_c0`` and its fault ``fill_pin_over_west_logic``; the
+       fallback was not needed (run c0-1)
+   * - RC-4
+     - Pins spread evenly over each shorter edge put about 127 ``l2_fill_`` pins over the west
+       logic and tag column, and their port registers where the issue queue was planned.
+     - minor
+     - Each pin keeps tpf's edge and order, and its coordinate maps through points that follow
+       the macros, so each group stays over the logic that it serves. The value set holds each
+       group's span, and the pin rule checks it.
+     - floorplan rules check (pin sides and spans) and its fault; sign-off ``frozen`` with
+       ``ports`` and ``pin_order``
+   * - RC-5
+     - The core loses 14.1 um of width; the channels at their 15 um floor give 13 um, so the
+       west logic loses the rest, and with every channel at its floor any later widening would
+       come silently out of the west logic.
+     - minor
+     - The width budget (west logic 35 um, each channel 15 um) is in the value set, and the
+       floorplan script fails if a channel or the west logic falls below it.
+     - the floorplan script's own stop (seen at the first floorplan, east strip 14.98 um);
+       floorplan rules check

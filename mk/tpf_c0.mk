@@ -11,7 +11,11 @@ C0_MAKE = $(MAKE) --no-print-directory LEVEL=tpf_c0 BUILD=$(C0_BUILD) BUILD_DIR=
   PLATFORM_DIR=$(B0_KIT) PIN_SOURCE=$(LAYOUT_BUILD)/final.def PIN_VALUES=constraints/tpf_c0_values.sdc \
   LAYOUT_SDC=constraints/tpf_c0_func.sdc LAYOUT_SHIFT_SDC=constraints/tpf_c0_shift.sdc \
   SIM_ROOT=$(abspath $(B1_SRC)) SIM_BUILD=$(abspath $(C0_BUILD))/sim SIM_PERIOD=$(C0_PERIOD_NS) \
-  OWN_BUILD=$(C0_BUILD)/ownchecks CELL_MODELS=$(B0_KIT)/verilog/stdcell ECO_BUILD=$(C0_BUILD)/none
+  OWN_BUILD=$(C0_BUILD)/ownchecks CELL_MODELS=$(B0_KIT)/verilog/stdcell ECO_BUILD=$(C0_BUILD)/none \
+  PICTURE_CELLS_WIDTH=$(C0_PICTURE_WIDTH)
+
+# The placement picture keeps the scale of tpf's, 700 pixels for its 178.254 um wide die.
+C0_PICTURE_WIDTH = 645
 
 C0_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' constraints/tpf_c0_values.sdc)
 

@@ -143,6 +143,42 @@ tpf_b1,setup_slack_ns,0.0299
 tpf_b1,synth_cells,41288
 tpf_b1,timed_endpoints,48674
 tpf_b1,wire_length_um,376766
+tpf_c0,bench_allocations_per_cycle,0.438
+tpf_c0,bench_apb_access_pclk_cycles,6
+tpf_c0,bench_bank_bytes_per_cycle,63.97
+tpf_c0,bench_burst_allocations,16
+tpf_c0,bench_burst_allocations_per_cycle,0.517
+tpf_c0,bench_burst_ready_low_cycles,21
+tpf_c0,bench_cycles,7031
+tpf_c0,bench_demand_responses,1717
+tpf_c0,bench_demands_per_cycle,0.562
+tpf_c0,bench_dr2_candidates_per_allocation,5.4
+tpf_c0,bench_dr2_steady_allocations,80
+tpf_c0,bench_fill_burst_fills_per_cycle,1
+tpf_c0,bench_fills_per_cycle,0.437
+tpf_c0,bench_hit_latency_max,5
+tpf_c0,bench_hits_per_cycle,0.562
+tpf_c0,bench_l2_issues_per_cycle,0.438
+tpf_c0,bench_predictions_per_cycle,1.35
+tpf_c0,bench_quads_per_cycle,1
+tpf_c0,bench_queue_full_blocks,72
+tpf_c0,bench_starved_fill_credit_cycles,16
+tpf_c0,bench_starved_fill_cycles,8
+tpf_c0,bench_window_end_ns,4021.6
+tpf_c0,bench_window_start_ns,1798.2
+tpf_c0,cell_area_um2,8154.9
+tpf_c0,core_area_um2,20995.2
+tpf_c0,die_area_um2,21629.7
+tpf_c0,excepted_endpoints,4480
+tpf_c0,exceptions,16
+tpf_c0,hold_slack_ns,0.011539
+tpf_c0,max_delays_ns,11.1111
+tpf_c0,period_ns,1.1111
+tpf_c0,power_mw,78.2588
+tpf_c0,setup_slack_ns,0.062846
+tpf_c0,synth_cells,41288
+tpf_c0,timed_endpoints,48682
+tpf_c0,wire_length_um,367376
 tpf_eco,bench_allocations_per_cycle,0.438
 tpf_eco,bench_apb_access_pclk_cycles,6
 tpf_eco,bench_bank_bytes_per_cycle,63.97
