@@ -10,13 +10,15 @@ Guillemot-TPF interface.
 Hand-off views
 ==============
 
-Five levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
+Six levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
 the revised kit (``tpf_eco``, run eco-1), the 1 GHz speed grade on the revised kit
 (``tpf_1ghz``, run 1ghz-1), and revision B: its base layers with spare cells (``tpf_b0``, run
-b0-1) and its metal-only fix (``tpf_b1``, run b1-1). ``make signoff`` builds and checks all five
-from a clean checkout, and each set of views comes from its own target (``make b0-views`` and
-``make b1-views`` for revision B, with LEF and Liberty committed in ``views/b0/`` and
-``views/b1/`` and the SDC named ``tpf_b0_func.sdc`` and ``tpf_b0_shift.sdc`` at both).
+b0-1) and its metal-only fix (``tpf_b1``, run b1-1), and revision C in a smaller outline
+(``tpf_c0``, run c0-1). ``make signoff`` builds and checks all six from a clean checkout, and
+each set of views comes from its own target (``make b0-views`` and ``make b1-views`` for
+revision B, with LEF and Liberty committed in ``views/b0/`` and ``views/b1/`` and the SDC named
+``tpf_b0_func.sdc`` and ``tpf_b0_shift.sdc`` at both, and ``make c0-views`` for revision C,
+in ``views/c0/``).
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +347,81 @@ half of the grid: 4 flops (the two ``DIST_CAP`` bits and two Q4 flops) and 50 ga
 register block and the stream predictor. 477 are left (29 of the 48 NAND2, 41 NOR2, 40 AO22, all
 AOI22 but two, every OAI22, XOR2 and buffer, 82 inverters and 47 core flops); the 28 groups of
 the east half are untouched. Run b1-1's record lists what is left by group (``make spare-use``).
+
+Revision C
+==========
+
+``tpf_c0`` is revision B1's function (``CTRL[3:2] DIST_CAP``, as ``tpf_b1``) with revision B's
+spare plan, on new base masks in a smaller outline, at 900 MHz on the revised kit (run c0-1).
+It is not a drop-in for the earlier levels: the texture processor's floorplan needs a smaller
+hole and new pin coordinates, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``tpf`` to ``tpf_b1``
+     - ``tpf_c0``
+   * - Die
+     - 178.254 x 142.830 um, 25,460 um2
+     - 164.160 x 131.760 um, 21,630 um2
+   * - Core, 1.08 um inside the die
+     - 176.094 x 140.670 um
+     - 162.000 x 129.600 um
+   * - Ports, edges, pin order along each edge
+     - tpf's
+     - the same (sign-off ``frozen`` against tpf's final DEF)
+   * - Pin coordinates and layers
+     - tpf's
+     - new coordinates, same layers (M4 west and east, M5 north and south)
+   * - ``core_clk`` pin
+     - 5.1 um from the south-west corner
+     - 5.0 um from the south-west corner
+   * - Port budgets, clocks, modes
+     - tpf's
+     - the same
+   * - Views
+     - per level
+     - ``make c0-views``: LEF and Liberty committed in ``views/c0/``, SDC ``tpf_c0_func.sdc`` and
+       ``tpf_c0_shift.sdc``
+
+Each pin keeps its edge and its place in tpf's order, and its group stays over the logic that
+it serves: ``l2_req_`` at 52.6 to 83.9 um and ``l2_fill_`` at 85.6 to 153.8 um from the west die
+edge on the north edge, ``dmd_rsp_`` at 2.0 to 88.6 um from the south die edge on the east edge,
+``dmd_req_`` and ``quad_`` at 4.1 to 130.3 um on the west edge, and ``apb_``, ``scan_`` and
+``core_rst_n`` at 12.5 to 158.1 um on the south edge. The LEF gives each pin's shape. A texture
+processor that routes to tpf's pins in their order along each edge keeps its channel order and
+shortens the wires.
+
+The clock tree of ``tpf_c0`` reaches its registers at nearly the same times as ``tpf_b0``'s
+(own clock report, run c0-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+     - Skew, slow
+   * - ``core_clk``
+     - 281 to 316 ps
+     - 207 to 234 ps
+     - 164 to 189 ps
+     - 35 ps
+   * - ``apb_pclk``
+     - 86 to 89 ps
+     - 60 to 63 ps
+     - 46 to 49 ps
+     - 3 ps
+
+The spares stand in 48 groups on an 8 x 6 grid over the new core (pitch 20.25 x 21.6 um), each
+group as in revision B with a second NAND2, and three scan flops on ``apb_pclk`` beside the APB
+bridge: 628 cells, every standard-cell site within 15.6 um of a complete group (own spare report,
+run c0-1). The static drop is 0.85% with the same grid pitches in the smaller outline, and the
+power at the workload is 78.3 mW, as for ``tpf_b0`` (sign-off, run c0-1).
 
 Estimates
 =========
