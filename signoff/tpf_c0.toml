@@ -172,6 +172,34 @@ reason = "held from the acknowledge until the request falls; the bridge loads th
 # FAULTS
 # The level's own checks, each given the fault that it exists to find, on sign-off's copy of a built file.
 [[fault]]
+name = "scan_link_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/c0/layout/final.v build/c0/layout/scan_chains.txt build/c0/layout/final.v"
+command = "make scan-sim SCAN_NETLIST=build/c0/layout/final.v SCAN_CHAINS=build/c0/layout/scan_chains.txt OWN_BUILD=build/c0/ownchecks"
+says = "bits wrong"
+needs = ["build/c0/layout/final.v", "build/c0/layout/scan_chains.txt"]
+
+[[fault]]
+name = "request_valid_undriven"
+build = "python3 tests/faults/float_control_output.py build/c0/layout/final.v build/c0/layout/final.v"
+command = "make xcheck-netlist XCHECK_NETLIST=build/c0/layout/final.v SIM_ROOT=build/b1/src OWN_BUILD=build/c0/ownchecks"
+says = "unknown control output"
+needs = ["build/c0/layout/final.v", "build/b1/src/tb/*"]
+
+[[fault]]
+name = "clock_leaf_overloaded"
+build = "python3 tests/faults/heavy_clock_leaf.py build/c0/layout/final.spef build/c0/layout/final.spef"
+command = "make -o build/c0/layout/final.odb -W build/c0/layout/final.odb clock-report LEVEL=tpf_c0 LAYOUT_BUILD=build/c0/layout PLATFORM_DIR=build/kit LAYOUT_SDC=constraints/tpf_c0_func.sdc LAYOUT_SHIFT_SDC=constraints/tpf_c0_shift.sdc"
+says = "core_clk: sink slew"
+needs = ["build/c0/layout/final.odb", "build/c0/layout/final.spef", "build/kit/*"]
+
+[[fault]]
+name = "read_bit_inverted"
+build = "python3 tests/faults/invert_read_bit.py build/c0/layout/final.v build/c0/layout/final.v"
+command = "make equiv-final LEVEL=tpf_c0 BUILD_DIR=build/c0 SYNTH_DIR=build/c0/synth SYNTH_KIT=build/kit LAYOUT_BUILD=build/c0/layout SYNTH_RTL='build/b1/src/rtl/*.sv' -o build/c0/layout/final.odb -o build/c0/synth/tpf.v"
+says = "NOT-EQUIVALENT"
+needs = ["build/c0/layout/final.v", "build/c0/synth/tpf.v", "build/c0/synth/stages/*", "build/b1/src/rtl/*", "build/kit/*"]
+
+[[fault]]
 name = "xp33_gate_in_netlist"
 build = "python3 tests/faults/plant_banned_cell.py build/c0/layout/final.v build/c0/layout/final.v"
 command = "make banned-cells BANNED_NETLIST=build/c0/layout/final.v"
