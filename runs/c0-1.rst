@@ -108,8 +108,12 @@ Sign-off
 The record check is not applicable in a ``--record`` run, which writes the level's rows into
 ``runs/signoff.csv``. The goals check passed the die area (21,629.7 um2, at most 21,650) and the throughput
 (63.97 bank bytes a cycle). The frozen check keeps tpf's ports and pin order along each edge; its cell figures
-only show that ``tpf_c0`` is a new build. Faults passed 4 of 4, among them ``fill_pin_over_west_logic``, which
-moves one ``l2_fill_`` pin to 20 um from the west die edge and is caught by the floorplan rules check. DRC:
+only show that ``tpf_c0`` is a new build. Faults passed 4 of 4 in that run, among them
+``fill_pin_over_west_logic``, which moves one ``l2_fill_`` pin to 20 um from the west die edge and is caught by
+the floorplan rules check. Four more faults were then added at commit d7fdf6c, so that every own check has one
+(a skipped scan link, ``l2_req_valid`` left undriven, a clock leaf with ten times its wire capacitance, and the
+buffer of ``apb_prdata[1]`` turned into an inverter, which the equivalence check finds ``NOT-EQUIVALENT``), and
+``signoff run signoff/tpf_c0.toml --only faults`` passed 8 of 8 on this layout. DRC:
 0 violations (48,563 markers in the 13 rules that stock blocks break too, not judged).
 
 Own checks (``make c0-own-checks``), all passing::
