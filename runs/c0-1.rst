@@ -4,8 +4,8 @@ c0-1: revision C, the compact derivative
 Level ``tpf_c0`` is revision B1's RTL (the patched copy that ``make b1-src`` writes) with revision B's spare plan,
 built at 900 MHz on the revised kit in a die of 164.16 x 131.76 um (specification, section "Revision C: a
 compact derivative"). The floorplan files, the specification section and the value set were committed at
-e76b030; the layout below was built in the working checkout with 8 threads from those files, and signed off at
-commit 651e031 with::
+e76b030. The first floorplan and placement ran in the working checkout a few minutes before that commit, from the
+same files; the layout below was built there with 8 threads from them, and signed off at commit 651e031 with::
 
    make c0-finish c0-views-commit c0-own-checks
    signoff run signoff/tpf_c0.toml --record
