@@ -7,7 +7,7 @@ THREADS     ?= 8
 SIGNOFF_CFG := signoff/tpf.toml
 
 .PHONY: all rtl bench xcheck model synth floorplan place cts route finish views \
-        equiv check-floorplan early ci signoff clean
+        equiv check-floorplan early early-tpf early-eco ci signoff clean
 
 all: finish
 
@@ -19,8 +19,40 @@ include $(filter-out mk/stamps.mk,$(sort $(wildcard mk/*.mk)))
 bench-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
-early: place
-	signoff run $(SIGNOFF_CFG) --early $(BUILD)/layout/place.def --out $(BUILD)/signoff/early -j $(THREADS)
+# EARLY SIGN-OFF
+# Constraints and taps of every level before routing, each level in a folder of its own, since a run empties its
+# folder. tpf is judged on its placed DEF. CI places no other level, so each of those is judged on the netlist under
+# [files] synth in its configuration, signoff/tpf_LEVEL.toml, which its target LEVEL-synth builds. Every level runs,
+# and any one failing fails the target.
+EARLY_LEVELS ?= tpf eco 1ghz b0 b1 c0
+
+early:
+	@status=0; \
+	for level in $(EARLY_LEVELS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory early-$$level || status=1; \
+	  echo "early $$level: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	exit $$status
+
+# Arguments: level, configuration, DEF or netlist. SIGNOFF PARTIAL is the best verdict that an early run gives.
+define early_run
+signoff run $(2) --early $(3) --out $(BUILD)/signoff/early-$(1) -j $(THREADS)
+@grep -q '"verdict": "PARTIAL"' $(BUILD)/signoff/early-$(1)/report.json \
+  || { echo "FAIL early $(1): the run did not end in SIGNOFF PARTIAL"; exit 1; }
+endef
+
+synth_netlist = $(shell awk -F '"' '$$1 ~ /^synth *= *$$/ { print $$2 }' $(1))
+
+early-tpf: place
+	$(call early_run,tpf,$(SIGNOFF_CFG),$(BUILD)/layout/place.def)
+
+# tpf_eco reads tpf's netlist, with the cells that the revised kit dropped as extra Liberty.
+early-eco: synth $(ECO_BUILD)/dropped_liberty.log
+	$(call early_run,eco,$(ECO_SIGNOFF_CFG),$(call synth_netlist,$(ECO_SIGNOFF_CFG)))
+
+early-%: %-synth
+	$(call early_run,$*,signoff/tpf_$*.toml,$(call synth_netlist,signoff/tpf_$*.toml))
 
 # The sign-off command and our own checks run on the frozen block, on its kit-update ECO, on the 1 GHz speed grade,
 # on revision B's base layers and metal fix, and on revision C. Every step runs, and any one failing fails the
