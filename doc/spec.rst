@@ -1603,6 +1603,166 @@ most, and the fix left only five of the 24 in the west half. The 48 extra cells 
 4 um2. A group then holds 13 cells, and the level has 628 spares with the three APB flops and
 their tie.
 
+Revision D: a 32 KB staging buffer
+==================================
+
+A second GPU part runs higher resolutions with deeper anisotropy. Its texture processors must
+hold twice the prefetched blocks, so that a block fetched far ahead of the demand stream is not
+evicted before its quads arrive. Revision D (level ``tpf_d0``) is revision B1's function
+(``DIST_CAP``) and revision B's spare plan with a staging buffer of 512 lines of 64 bytes
+(32 KB), four-way, 128 sets, built from other memories, on new base masks, at 900 MHz on the
+revised kit. Ports, the 32 queue slots, the six fill credits, one bank access a cycle and the
+5-cycle hit stay. The need is blocks held, not blocks in flight: 32 slots at one allocation
+every two cycles cover an L2 round trip of up to 64 cycles, as in tpf, so the queue and the
+5-bit ``l2_fill_id`` stay, and at most 32 blocks are outstanding at L2. The workload run prints
+the mean lines held and slots live, so the gain shows as lines held.
+
+Sets, tags and rows
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - tpf to ``tpf_c0``
+     - ``tpf_d0``
+   * - Lines, sets
+     - 256 lines, 64 sets of four ways
+     - 512 lines, 128 sets of four ways
+   * - Set index
+     - block address bits 5:0
+     - block address bits 6:0
+   * - Tag
+     - bits 31:6, 26 bits
+     - bits 31:7, 25 bits, held as the 26-bit field ``{0, bits 31:7}``
+   * - Tag word
+     - ``{^tag[25:13], ^tag[12:0], tag[25:0]}``
+     - the same formula over the 26-bit field, so bit 25 of every stored tag is 0
+   * - Bank row
+     - ``set * 4 + way``, 8 bits
+     - ``set * 4 + way``, 9 bits; row bit 8 is set bit 6
+   * - Valid flops, round-robin pointers
+     - 256, 64
+     - 512, 128
+   * - Queue pending compare
+     - 6-bit set, then the way
+     - 7-bit set, then the way
+
+The 28-bit tag word keeps three bits beside the 25-bit tag: the two parity bits, and bit 25 of
+the tag field, which this level always writes 0. A stored word with that bit set fails the
+compare and reads as a miss, as a parity mismatch does. None of the three bits carries line
+state; the line states stay as in the staging buffer section (valid flops and the queue's
+pending compare). The demand path rebuilds a block address from a write buffer entry as
+``{tag[24:0], set[6:0]}``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Memory
+     - Macros
+     - Use
+   * - Data banks
+     - four ``fakeram7_256x256``, 33.25 x 84.0 um
+     - one 512 x 512-bit array: a row is two macros side by side, the west macro of a pair
+       holds line bits 0 to 255 and the east macro bits 256 to 511; row bit 8 picks the lower
+       pair (rows 0 to 255) or the upper pair (rows 256 to 511); the macro address is row
+       bits 7:0
+   * - Tags
+     - sixteen ``fakeram7_64x28``
+     - each copy (prefetch and demand) has one way in two macros: the lower half holds sets 0
+       to 63, the upper half sets 64 to 127; set bit 6 picks the half, set bits 5:0 are the
+       macro address
+   * - Stream table
+     - one ``fakeregfile_128x64``
+     - as in tpf
+
+Twenty-one SRAMs in all. No kit SRAM is 128 words deep at 28 bits. The ``fakeregfile_128x64``
+is 128 deep and has a write mask, so it could hold two ways in a 64-bit word, but a masked
+word would change the tag ports and the schedule that the protocol model checked: the demand
+copy's free D1 slot for each buffered tag write and F1's hold while F3 writes. A way is
+therefore two 64 x 28 macros deep and the tag schedule stays exactly as proven (design review
+RD-3).
+
+One access a cycle
+------------------
+
+The banks still do one access a cycle, a fill write or a hit read, and the demand read keeps
+priority. An access enables the two macros of one pair, chosen by row bit 8; the other pair's
+chip enable stays low. A fill writes all 512 bits of its row into the two macros of its pair.
+A tag lookup enables one macro of each way, the half that set bit 6 picks, and the other half
+stays off; a tag write enables only the macro of its way and half.
+
+The read selects add no stage. Each sits between the macros' outputs and a register that
+already exists, and is driven by the set bit registered with the address that the macros took:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Select
+     - Driven by
+     - Feeds
+   * - Pair select (bank data)
+     - row bit 8, registered beside the banks at the edge at which they take their row (D3)
+     - the D4 bank data registers, bits 0 to 255 beside the west macros and 256 to 511 beside
+       the east macros
+   * - Prefetch tag half
+     - set bit 6 of F2's candidate, registered from F1 at the edge at which the prefetch tags
+       take F1's set
+     - F2's tag compare
+   * - Demand tag half
+     - set bit 6 of D1's address, registered from D0 at the edge at which the demand tags
+       take D0's set
+     - D2's tag compare (the compare in D1 whose result D2 registers)
+
+Only the pair select is a new register. In a cycle after a tag write the compare stage of that
+copy holds no valid lookup (F1 holds while F3 writes; a demand-copy write takes a D1 slot that
+no request uses), so the tag-half select then decides no result. The D4 register, the D5
+response register and the hit latency of five edges stay. A fill that meets a demand read
+waits in the fill buffer, as in tpf, and writes its pair at the first cycle without a read,
+whichever pair the reads used.
+
+The kit's 256x256 simulation model ORs write data into the old word and drives X on its output
+while chip enable is low, so the bench stands its own model of the macro behind the wrapper, a
+clean write and a held output, as it does for the tag macros (design review RD-5).
+
+Macro power
+-----------
+
+The static drop takes every macro at a fixed power at 900 MHz: 10 mW per
+``fakeram7_256x256``, a planning figure of this derivative (twice the requirements' 5 mW per
+256 x 128 bank, for twice the bits read or written per access at the same depth), 0.6 mW per
+tag macro and 2 mW for the register file, 51.6 mW in all against 26.8 mW in tpf. The analysis
+takes every instance at its figure, although only one pair and half of each copy's tag macros
+work in a cycle, so the drop that it gives is an upper bound for the macros' share.
+
+Source and bench
+----------------
+
+Revision D is two patches on revision B1's patched copy, the bench and model patch first and
+the RTL patch second, as revision B1's are; the released levels read their own sources and
+rebuild with their hashes. The bench patch keeps every test and check of revision B1's bench.
+A test whose blocks were chosen to share a set takes its stride from the set count, so it
+still conflicts at 128 sets. It adds:
+
+- ``fill_all``: every one of the 512 lines filled and hit in one run;
+- ``set_bit6``: two blocks that differ only in set bit 6 resident together and both hit;
+- ``pair_alternate``: back-to-back demand hits alternating between the pairs and between the
+  tag halves;
+- ``fill_other_pair``: a fill held back by back-to-back hits in one pair, then written to the
+  other pair;
+- ``victim_upper``: victim choice (INVALID first, then round robin) in sets 64 to 127;
+- ``reset_upper``: a core reset with fills outstanding to the upper pair;
+- in the workload run, the mean lines held (valid flops set) and slots live per cycle.
+
+The mutants of the new logic that the bench must kill are the pair select, the tag-half
+select and row bit 8. The protocol models are independent of the set count and stand.
+
 Targets
 =======
 
