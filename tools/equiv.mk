@@ -12,7 +12,7 @@ EQUIV_LIBS ?= $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeregfile_128x64.lib
+  $(foreach macro,$(or $(SYNTH_MACROS),fakeram_256x128 fakeram7_64x28 fakeregfile_128x64),$(LIB_DIR)/$(macro).lib)
 
 empty :=
 space := $(empty) $(empty)

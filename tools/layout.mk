@@ -16,10 +16,11 @@ PICTURE_TOOL ?= openroad
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 PIN_SOURCE ?=
 PIN_VALUES ?=
+PIN_OPTIONS ?=
 export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS PIN_SOURCE LEVEL_SETTINGS
 export FLOW_DIR = flow
 
-LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS)
+LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS) $(wildcard flow/levels/$(LEVEL)_*.tcl)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # A stage fails on its own errors, and on any constraint that names nothing or does nothing.
@@ -59,7 +60,7 @@ $(LAYOUT_BUILD)/place.odb: $(LAYOUT_BUILD)/scan.odb $(if $(PIN_SOURCE),$(LAYOUT_
 
 $(LAYOUT_BUILD)/pins.tcl: $(PIN_SOURCE) $(call src,flow/pins_from_def.py $(PIN_VALUES))
 	@mkdir -p $(LAYOUT_BUILD)
-	$(PYTHON) flow/pins_from_def.py $(PIN_SOURCE) $(addprefix --values ,$(PIN_VALUES)) > $@.part && mv $@.part $@
+	$(PYTHON) flow/pins_from_def.py $(PIN_SOURCE) $(addprefix --values ,$(PIN_VALUES)) $(PIN_OPTIONS) > $@.part && mv $@.part $@
 
 $(LAYOUT_BUILD)/place_report.log: $(LAYOUT_BUILD)/place.odb $(call src,flow/report_place.tcl)
 	$(LAYOUT_RUN) -log $@ flow/report_place.tcl > /dev/null
@@ -78,7 +79,7 @@ $(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/route.odb $(call src,flow/finish.tcl 
 
 $(LAYOUT_BUILD)/final.gds: $(LAYOUT_BUILD)/final.odb $(call src,flow/merge_gds.py)
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(LAYOUT_BUILD)/final.def -rd out=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd settings_file=flow/settings.tcl > $(LAYOUT_BUILD)/merge_gds.log 2>&1 \
+	  -rd platform=$(PLATFORM_DIR) -rd settings_file=flow/settings.tcl -rd level_file=$(LEVEL_SETTINGS) > $(LAYOUT_BUILD)/merge_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_BUILD)/merge_gds.log; exit 1; }
 
 # CLOCK TREES

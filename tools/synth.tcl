@@ -15,9 +15,14 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The SRAM views are in ns and pF, so they come after the cells that set the units.
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_64x28.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# A level with other memories names them in SYNTH_MACROS.
+set macros {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # CELL CHOICE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
