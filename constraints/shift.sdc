@@ -20,7 +20,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, so they take 10% in place of 5%.
-set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeregfile_128x64}]
+# A value set with other memories names them in typical_macros.
+if {![info exists typical_macros]} {
+  set typical_macros {*/fakeram_256x128 */fakeram7_64x28 */fakeregfile_128x64}
+}
+set typical_only [get_lib_cells $typical_macros]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 

@@ -110,6 +110,62 @@ class Checker:
         return condition
 
 
+# A level with its own macro plan: a 2 x 2 bank stack flush with the south edge and the east strip, the upper pair
+# mirrored about X, the tag copies and the register file in one column west of the bank channel, and no clock sink
+# beyond the value set's distance from the clock entry.
+def check_stack(check, settings, components, box, core, banks, demand, prefetch, tables):
+    near, track = 0.01, 0.048
+    if not check.require(len(banks) == 4 and len(demand) == 8 and len(prefetch) == 8 and len(tables) == 1,
+                         f"macros found: {len(banks)} banks, {len(demand)}+{len(prefetch)} tags, {len(tables)} tables"):
+        return
+    order = []
+    for pattern in settings["bank_order"]:
+        found = [n for n in banks if fnmatch.fnmatch(n, pattern)]
+        if not check.require(len(found) == 1, f"bank pattern {pattern} matches {len(found)} banks"):
+            return
+        order.append(found[0])
+    for name, orient in zip(order, ["N", "FN", "FS", "S"]):
+        check.require(components[name]["place"][2] == orient, f"{name} is {components[name]['place'][2]}, not {orient}")
+        check.require(components[name]["status"] in ("FIXED", "FIRM"), f"{name} is not fixed")
+    lw, le, uw, ue = [box(n) for n in order]
+    check.require(abs(lw[1] - core[1]) < track and abs(le[1] - core[1]) < track, "lower pair is not flush with the south core edge")
+    check.require(abs(lw[2] - le[0]) < near and abs(uw[2] - ue[0]) < near, "banks are not back to back in pairs")
+    check.require(abs(lw[0] - uw[0]) < near, "pairs are not stacked")
+    check.require(0.09 <= uw[1] - lw[3] <= 0.4, f"pairs stand {uw[1] - lw[3]:.3f} um apart")
+    east = core[2] - le[2]
+    check.require(east >= settings["east_strip_budget"] - 0.005, f"east strip {east:.2f} um, under {settings['east_strip_budget']}")
+    for column in (demand, prefetch):
+        boxes = [box(n) for n in column]
+        for name in column:
+            check.require(components[name]["place"][2] == "N", f"{name} is not R0")
+        check.require(all(abs(q[0] - boxes[0][0]) < near for q in boxes), "tag column is not aligned")
+        check.require(all(abs(boxes[i + 1][1] - boxes[i][3] - settings["tag_gap"]) < near for i in range(len(boxes) - 1)),
+                      "tags in a column are not one gap apart")
+    d0, d7, p0, p7 = box(demand[0]), box(demand[-1]), box(prefetch[0]), box(prefetch[-1])
+    channel = lw[0] - d0[2]
+    check.require(channel >= settings["bank_channel_budget"] - 0.005,
+                  f"tags to the stack {channel:.2f} um, under {settings['bank_channel_budget']}")
+    check.require(p0[1] - d7[3] >= settings["min_channel"], "gap between tag copies too narrow")
+    table = box(tables[0])
+    check.require(components[tables[0]]["place"][2] == "N", "register file is not R0")
+    check.require(abs(table[3] - core[3]) < track, "register file is not flush with the north core edge")
+    check.require(table[1] - p7[3] >= settings["min_channel"], "register file too close to the tags")
+    west = d0[0] - core[0]
+    check.require(west >= settings["west_logic_budget"] - 0.005, f"west logic {west:.2f} um, under {settings['west_logic_budget']}")
+    print(f"widths: west logic {west:.2f}, tags to the stack {channel:.2f}, east strip {east:.2f} um; "
+          f"pairs {uw[1] - lw[3]:.3f} um apart")
+
+    # FAR CORNER
+    entry = (core[0] + settings["clock_pin_offset"], core[1] - settings["core_margin"])
+    limit = settings["sink_distance_limit"]
+    sinks = [(n, box(n)) for n, c in components.items()
+             if re.match(r"(S?DFF|SDF|ICG|DHL|DLL)", c["master"]) and c["place"] is not None]
+    far = [(n, b) for n, b in sinks if abs(b[2] - entry[0]) + abs(b[3] - entry[1]) > limit]
+    farthest = max((abs(b[2] - entry[0]) + abs(b[3] - entry[1]) for n, b in sinks), default=0.0)
+    print(f"clock sinks: {len(sinks)}, farthest {farthest:.1f} um from the entry, limit {limit:.0f} um")
+    check.require(not far, f"{len(far)} clock sinks beyond {limit:.0f} um of the clock entry, such as {[n for n, b in far[:3]]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -175,8 +231,10 @@ def main():
     near = 0.01
     # Macros sit up to one M4 track pitch off a core edge, so that their pins lie on the tracks.
     track = 0.048
-    if check.require(len(banks) == 4 and len(demand) == 4 and len(prefetch) == 4 and len(tables) == 1,
-                     f"macros found: {len(banks)} banks, {len(demand)}+{len(prefetch)} tags, {len(tables)} tables"):
+    if "macro_plan" in settings:
+        check_stack(check, settings, components, box, core, banks, demand, prefetch, tables)
+    elif check.require(len(banks) == 4 and len(demand) == 4 and len(prefetch) == 4 and len(tables) == 1,
+                       f"macros found: {len(banks)} banks, {len(demand)}+{len(prefetch)} tags, {len(tables)} tables"):
         for name, orient in zip(banks, ["N", "FN", "N", "FN"]):
             check.require(components[name]["place"][2] == orient, f"{name} is {components[name]['place'][2]}, not {orient}")
             check.require(abs(box(name)[1] - core[1]) < track, f"{name} is not flush with the south core edge")

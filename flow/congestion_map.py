@@ -59,7 +59,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("guides")
     parser.add_argument("def_file")
-    parser.add_argument("--macro-sizes", default="fakeram_256x128:16.72:84.0,fakeram7_64x28:14.63:6.0,"
+    parser.add_argument("--macro-sizes", default="fakeram_256x128:16.72:84.0,fakeram7_256x256:33.25:84.0,fakeram7_64x28:14.63:6.0,"
                         "fakeregfile_128x64:8.36:33.6")
     parser.add_argument("--png")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")

@@ -68,6 +68,13 @@ if {[info exists die_area_target]} {
     error [format "starting utilization %.3f differs from the value set's %.3f" $utilization $start_utilization]
   }
 }
+# A level whose value set records the outline of its starting utilization stops where the netlist gives another.
+if {![info exists die_area_target] && [info exists core_outline]} {
+  lassign $core_outline recorded_width recorded_height
+  if {abs($core_width - $recorded_width) > 0.001 || abs($core_height - $recorded_height) > 0.001} {
+    error "core $core_width x $core_height um differs from the value set's $core_outline"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.0f um2, %.1f%% full, %.3f:1), die %.3f x %.3f um" \
@@ -91,14 +98,6 @@ proc macros_of {master pattern} {
   return [lsort -dictionary $found]
 }
 
-set banks [macros_of $bank_master $bank_pattern]
-set demand_tags [macros_of $tag_master $demand_tag_pattern]
-set prefetch_tags [macros_of $tag_master $prefetch_tag_pattern]
-set tables [macros_of $table_master $table_pattern]
-if {[llength $banks] != 4 || [llength $demand_tags] != 4 || [llength $prefetch_tags] != 4 || [llength $tables] != 1} {
-  error "macros found: [llength $banks] banks, [llength $demand_tags] + [llength $prefetch_tags] tags, [llength $tables] tables"
-}
-
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
@@ -115,30 +114,53 @@ proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Banks stand back to back in pairs, so B1 and B2 share one pin channel and B3 faces the east strip.
-set b3_left [snap [expr {$core_right - $east_strip - $bank_width}] $site_width]
-set b2_left [expr {$b3_left - $bank_width}]
-set b1_left [snap [expr {$b2_left - $bank_channel - $bank_width}] $site_width]
-set b0_left [expr {$b1_left - $bank_width}]
-foreach name $banks left [list $b0_left $b1_left $b2_left $b3_left] orient {R0 MY R0 MY} {
-  place_macro -macro_name $name -location [list $left $core_bottom] -orientation $orient -exact
-}
-
-# The tag copies and the register file form one column west of B0, the register file flush north.
-# Stacked tags stand two M4 tracks apart, because the lowest pin of a tag, and the obstruction of the tag below,
-# would otherwise lie nearer to an obstruction than the wide-metal spacing allows.
-set tag_left [snap [expr {$b0_left - $tag_channel - $tag_width}] $site_width]
-set table_bottom [expr {$core_top - $table_height}]
-place_macro -macro_name [lindex $tables 0] -location [list $tag_left $table_bottom] -orientation R0 -exact
-
-set demand_bottom [snap [expr {$core_bottom + $tag_floor}] $row_height]
-set column_height [expr {4 * $tag_height + 3 * $tag_gap}]
-set prefetch_bottom [snap [expr {$table_bottom - $table_gap - $column_height}] $row_height]
-foreach column [list $demand_tags $prefetch_tags] bottom [list $demand_bottom $prefetch_bottom] {
-  foreach name $column {
-    place_macro -macro_name $name -location [list $tag_left $bottom] -orientation R0 -exact
-    set bottom [expr {$bottom + $tag_height + $tag_gap}]
+# A level with a macro plan of its own places its macros in that script, which also names its channels and
+# their budgets.
+if {[info exists macro_plan]} {
+  source $macro_plan
+} else {
+  set banks [macros_of $bank_master $bank_pattern]
+  set demand_tags [macros_of $tag_master $demand_tag_pattern]
+  set prefetch_tags [macros_of $tag_master $prefetch_tag_pattern]
+  set tables [macros_of $table_master $table_pattern]
+  if {[llength $banks] != 4 || [llength $demand_tags] != 4 || [llength $prefetch_tags] != 4 || [llength $tables] != 1} {
+    error "macros found: [llength $banks] banks, [llength $demand_tags] + [llength $prefetch_tags] tags, [llength $tables] tables"
   }
+
+  # Banks stand back to back in pairs, so B1 and B2 share one pin channel and B3 faces the east strip.
+  set b3_left [snap [expr {$core_right - $east_strip - $bank_width}] $site_width]
+  set b2_left [expr {$b3_left - $bank_width}]
+  set b1_left [snap [expr {$b2_left - $bank_channel - $bank_width}] $site_width]
+  set b0_left [expr {$b1_left - $bank_width}]
+  foreach name $banks left [list $b0_left $b1_left $b2_left $b3_left] orient {R0 MY R0 MY} {
+    place_macro -macro_name $name -location [list $left $core_bottom] -orientation $orient -exact
+  }
+
+  # The tag copies and the register file form one column west of B0, the register file flush north.
+  # Stacked tags stand two M4 tracks apart, because the lowest pin of a tag, and the obstruction of the tag below,
+  # would otherwise lie nearer to an obstruction than the wide-metal spacing allows.
+  set tag_left [snap [expr {$b0_left - $tag_channel - $tag_width}] $site_width]
+  set table_bottom [expr {$core_top - $table_height}]
+  place_macro -macro_name [lindex $tables 0] -location [list $tag_left $table_bottom] -orientation R0 -exact
+
+  set demand_bottom [snap [expr {$core_bottom + $tag_floor}] $row_height]
+  set column_height [expr {4 * $tag_height + 3 * $tag_gap}]
+  set prefetch_bottom [snap [expr {$table_bottom - $table_gap - $column_height}] $row_height]
+  foreach column [list $demand_tags $prefetch_tags] bottom [list $demand_bottom $prefetch_bottom] {
+    foreach name $column {
+      place_macro -macro_name $name -location [list $tag_left $bottom] -orientation R0 -exact
+      set bottom [expr {$bottom + $tag_height + $tag_gap}]
+    }
+  }
+
+  set channels [list \
+    east_strip [expr {$core_right - $b3_left - $bank_width}] \
+    bank_channel [expr {$b2_left - $b1_left - $bank_width}] \
+    tag_channel [expr {$b0_left - $tag_left - $tag_width}] \
+    west_of_tags [expr {$tag_left - $core_left}] \
+    under_tags [expr {$demand_bottom - $core_bottom}] \
+    between_tags [expr {$prefetch_bottom - $demand_bottom - $column_height}] \
+    under_table [expr {$table_bottom - $prefetch_bottom - $column_height}]]
 }
 
 # PINS ON TRACKS
@@ -188,14 +210,6 @@ foreach inst [$block getInsts] {
 check_macros
 
 # CHANNELS
-set channels [list \
-  east_strip [expr {$core_right - $b3_left - $bank_width}] \
-  bank_channel [expr {$b2_left - $b1_left - $bank_width}] \
-  tag_channel [expr {$b0_left - $tag_left - $tag_width}] \
-  west_of_tags [expr {$tag_left - $core_left}] \
-  under_tags [expr {$demand_bottom - $core_bottom}] \
-  between_tags [expr {$prefetch_bottom - $demand_bottom - $column_height}] \
-  under_table [expr {$table_bottom - $prefetch_bottom - $column_height}]]
 foreach {channel width} $channels {
   puts [format "channel %-14s %6.2f um" $channel $width]
   if {$width < $min_channel} {
@@ -205,8 +219,11 @@ foreach {channel width} $channels {
 
 # A level with a width budget stops where a channel or the west logic falls below it.
 if {[info exists west_logic_budget]} {
-  foreach {channel budget} [list east_strip $channel_budget bank_channel $channel_budget tag_channel $channel_budget \
-                                 west_of_tags $west_logic_budget] {
+  if {![info exists channel_budgets]} {
+    set channel_budgets [list east_strip $channel_budget bank_channel $channel_budget tag_channel $channel_budget \
+                              west_of_tags $west_logic_budget]
+  }
+  foreach {channel budget} $channel_budgets {
     if {[dict get $channels $channel] < $budget - 0.005} {
       error "$channel is [dict get $channels $channel] um wide, under its budget of $budget"
     }

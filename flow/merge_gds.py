@@ -5,11 +5,15 @@ import re
 import pya
 
 # KLayout sets def_file, out, platform and settings_file (-rd).
+# A level's own settings (-rd level_file, may be empty) are read after the shared ones.
 settings = {}
-for line in open(settings_file):
-    match = re.match(r"\s*set\s+(\w+)\s+\{?([^};]*)\}?", line)
-    if match:
-        settings[match.group(1)] = match.group(2).split()
+for path in [settings_file, globals().get("level_file", "")]:
+    if not path:
+        continue
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+\{?([^};]*)\}?", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split()
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))

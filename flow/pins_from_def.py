@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -26,6 +27,49 @@ def mapped(points, value):
     sys.exit(f"{value} lies outside the pin map {points}")
 
 
+def read_die(path):
+    match = re.search(r"^set\s+die_outline\s+\{([^}]*)\}", open(path).read(), re.MULTILINE)
+    if not match:
+        sys.exit(f"{path}: no die_outline")
+    return tuple(float(word) for word in match.group(1).split())
+
+
+def read_spans(path):
+    match = re.search(r"^set\s+pin_spans\s+\{([^}]*)\}", open(path).read(), re.MULTILINE)
+    if not match:
+        sys.exit(f"{path}: no pin_spans")
+    words = match.group(1).split()
+    return [(words[i], words[i + 1], float(words[i + 2]), float(words[i + 3])) for i in range(0, len(words), 4)]
+
+
+# Each group of an edge takes the span that the value set gives it. Groups whose pins interleave along the old
+# edge share one interval, which maps onto the union of their spans, so the order along the edge stays.
+def map_edge(edge, members, spans):
+    intervals = []
+    for pin in members:
+        span = next((s for s in spans if fnmatch.fnmatch(pin["name"], s[0])), None)
+        if span is None or span[1] != edge:
+            sys.exit(f"{pin['name']} has no span on the {edge} edge")
+        pin["span"] = (span[2], span[3])
+        intervals.append([pin["along"], pin["along"], span[2], span[3]])
+    intervals.sort()
+    merged = []
+    for interval in intervals:
+        if merged and interval[0] <= merged[-1][1] + 1e-9:
+            last = merged[-1]
+            last[1] = max(last[1], interval[1])
+            last[2], last[3] = min(last[2], interval[2]), max(last[3], interval[3])
+        else:
+            merged.append(list(interval))
+    for before, after in zip(merged, merged[1:]):
+        if after[2] < before[3]:
+            sys.exit(f"{edge} edge: spans overlap but their pins do not interleave, near {after[2]} um")
+    for pin in members:
+        old_low, old_high, low, high = next(m for m in merged if m[0] <= pin["along"] <= m[1])
+        fraction = (pin["along"] - old_low) / (old_high - old_low) if old_high > old_low else 0.0
+        pin["along"] = low + fraction * (high - low)
+
+
 # Along each edge the pins keep their order, land on the tracks of their layer and stand at least two tracks apart.
 def spread(pins, track_offset, track_pitch, step):
     last = None
@@ -40,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--values", help="value set with pin_map_x, pin_map_y and pin_tracks, for another outline")
+    parser.add_argument("--spans", action="store_true",
+                        help="map each edge through the value set's pin_spans instead of pin_map_x and pin_map_y")
     options = parser.parse_args()
 
     text = open(options.def_file).read()
@@ -70,25 +116,37 @@ def main():
     # ANOTHER OUTLINE
     # Each coordinate along an edge maps piecewise linearly, the other one follows the die edge.
     if options.values:
-        map_x = read_map(options.values, "pin_map_x")
-        map_y = read_map(options.values, "pin_map_y")
         words = re.search(r"^set\s+pin_tracks\s+\{([^}]*)\}", open(options.values).read(), re.MULTILINE)
         track_offset, track_pitch, step = (float(word) for word in words.group(1).split())
-        new_x1, new_y1 = map_x[-1][1], map_y[-1][1]
+        if options.spans:
+            new_x1, new_y1 = read_die(options.values)
+        else:
+            map_x = read_map(options.values, "pin_map_x")
+            map_y = read_map(options.values, "pin_map_y")
+            new_x1, new_y1 = map_x[-1][1], map_y[-1][1]
         edges = {}
         for pin in pins:
             width, height = pin["size"]
             if abs(pin["y"] - height / 2) < 1e-3 or abs(pin["y"] + height / 2 - die_y1) < 1e-3:
                 edge = "south" if pin["y"] < die_y1 / 2 else "north"
-                pin["along"] = mapped(map_x, pin["x"])
+                pin["along"] = pin["x"] if options.spans else mapped(map_x, pin["x"])
             elif abs(pin["x"] - width / 2) < 1e-3 or abs(pin["x"] + width / 2 - die_x1) < 1e-3:
                 edge = "west" if pin["x"] < die_x1 / 2 else "east"
-                pin["along"] = mapped(map_y, pin["y"])
+                pin["along"] = pin["y"] if options.spans else mapped(map_y, pin["y"])
             else:
                 sys.exit(f"{pin['name']} is not on a die edge")
             edges.setdefault(edge, []).append(pin)
+        if options.spans:
+            spans = read_spans(options.values)
+            for edge, members in edges.items():
+                map_edge(edge, members, spans)
         for edge, members in edges.items():
             spread(members, track_offset, track_pitch, step)
+            if options.spans:
+                for pin in members:
+                    low, high = pin["span"]
+                    if not low - 1e-6 <= pin["along"] <= high + track_pitch + 1e-6:
+                        sys.exit(f"{pin['name']} lands at {pin['along']:.3f} um, outside its span {low} to {high}")
             for pin in members:
                 width, height = pin["size"]
                 if edge in ("south", "north"):

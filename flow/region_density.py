@@ -50,28 +50,40 @@ def main():
     macros = {"bank": [], "tag": [], "table": []}
     boxes = []
     for name, master, x, y, orient in cells:
-        kind = {"fakeram_256x128": "bank", "fakeram7_64x28": "tag", "fakeregfile_128x64": "table"}.get(master)
+        kind = {"fakeram_256x128": "bank", "fakeram7_256x256": "bank", "fakeram7_64x28": "tag",
+                "fakeregfile_128x64": "table"}.get(master)
         if kind:
             width, height = sizes[master]
             macros[kind].append((x, y, x + width, y + height))
             boxes.append((x, y, x + width, y + height))
-    if len(macros["bank"]) != 4 or len(macros["tag"]) != 8 or len(macros["table"]) != 1:
-        sys.exit(f"FAIL region-density: macros found {[(k, len(v)) for k, v in macros.items()]}")
     banks = sorted(macros["bank"])
     tag_x0 = min(b[0] for b in macros["tag"] + macros["table"])
     tag_x1 = max(b[2] for b in macros["tag"] + macros["table"])
     bank_top = max(b[3] for b in banks)
 
     # REGIONS
-    # West to east below the bank top, and the north strip above the banks and channels.
-    regions = {
-        "west logic": (core[0], core[1], tag_x0, core[3]),
-        "tag column": (tag_x0, core[1], tag_x1, core[3]),
-        "tag channel": (tag_x1, core[1], banks[0][0], bank_top),
-        "bank channel": (banks[1][2], core[1], banks[2][0], bank_top),
-        "east strip": (banks[3][2], core[1], core[2], bank_top),
-        "north strip": (tag_x1, bank_top, core[2], core[3]),
-    }
+    # The frozen plan: west to east below the bank top, and the north strip above the banks and channels. The stack
+    # plan of revision D: west logic, tag column, bank channel, east strip, and the thin strip over the stack.
+    if len(macros["bank"]) == 4 and len(macros["tag"]) == 16 and len(macros["table"]) == 1:
+        stack_x0, stack_x1 = min(b[0] for b in banks), max(b[2] for b in banks)
+        regions = {
+            "west logic": (core[0], core[1], tag_x0, core[3]),
+            "tag column": (tag_x0, core[1], tag_x1, core[3]),
+            "bank channel": (tag_x1, core[1], stack_x0, core[3]),
+            "east strip": (stack_x1, core[1], core[2], core[3]),
+            "over stack": (stack_x0, bank_top, stack_x1, core[3]),
+        }
+    elif len(macros["bank"]) == 4 and len(macros["tag"]) == 8 and len(macros["table"]) == 1:
+        regions = {
+            "west logic": (core[0], core[1], tag_x0, core[3]),
+            "tag column": (tag_x0, core[1], tag_x1, core[3]),
+            "tag channel": (tag_x1, core[1], banks[0][0], bank_top),
+            "bank channel": (banks[1][2], core[1], banks[2][0], bank_top),
+            "east strip": (banks[3][2], core[1], core[2], bank_top),
+            "north strip": (tag_x1, bank_top, core[2], core[3]),
+        }
+    else:
+        sys.exit(f"FAIL region-density: macros found {[(k, len(v)) for k, v in macros.items()]}")
 
     # BINS
     columns = int((core[2] - core[0]) / BIN_UM) + 1
@@ -92,8 +104,8 @@ def main():
     for box in boxes:
         spread(box, blocked)
     for name, master, x, y, orient in cells:
-        if master not in sizes or master.startswith(LEAVE_OUT) or master in ("fakeram_256x128", "fakeram7_64x28",
-                                                                                 "fakeregfile_128x64"):
+        if master not in sizes or master.startswith(LEAVE_OUT) or master in ("fakeram_256x128", "fakeram7_256x256",
+                                                                                 "fakeram7_64x28", "fakeregfile_128x64"):
             continue
         width, height = sizes[master]
         spread((x, y, x + width, y + height), used)
