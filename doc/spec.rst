@@ -1763,6 +1763,291 @@ still conflicts at 128 sets. It adds:
 The mutants of the new logic that the bench must kill are the pair select, the tag-half
 select and row bit 8. The protocol models are independent of the set count and stand.
 
+Outline
+-------
+
+The requirements' rule sets the outline: 52% starting utilization from the first synthesis of
+this level, a 1.25:1 core, tpf's core margin (1.08 um) and the 0.27 um row. The first synthesis
+of the revision D RTL with this level's constraints and the revised kit gives 6,780.6 um2 of
+standard cells (44,164 cells), beside the plan's estimate of about 6,700:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``tpf_c0`` (um2)
+     - ``tpf_d0`` (um2)
+     - Change
+   * - Address lanes (3)
+     - 349.1
+     - 349.9
+     - as tpf_c0
+   * - Top (glue)
+     - 245.8
+     - 248.6
+     -
+   * - APB bridge and reset synchronizers
+     - 40.0
+     - 40.3
+     -
+   * - Demand path
+     - 298.8
+     - 354.0
+     - 7-bit set, 128-bit one-hot select, 512 valid taps
+   * - Duplicate filter
+     - 1,020.9
+     - 1,145.8
+     - 128 round-robin pointers, 7-bit set compares
+   * - Fill
+     - 1,091.9
+     - 1,092.1
+     - unchanged width; 9-bit row
+   * - Issue queue
+     - 1,385.2
+     - 1,382.7
+     - 7-bit pending compare
+   * - Quad intake
+     - 285.5
+     - 282.2
+     -
+   * - Registers
+     - 609.1
+     - 608.3
+     -
+   * - Staging banks
+     - 366.6
+     - 427.9
+     - pair select and read selects
+   * - Staging tags
+     - 148.2
+     - 305.3
+     - 512 valid flops, tag-half selects
+   * - Stream predictor
+     - 542.1
+     - 543.5
+     -
+   * - Total
+     - 6,383.0
+     - 6,780.6
+     - plan: about 6,700
+
+The 21 macros take 12,857.4 um2 by their LEF outlines (four banks 11,172.0, sixteen tags
+1,404.5, the register file 280.9), so the core is 217.188 x 173.880 um (644 rows,
+37,765 um2) and the die 219.348 x 176.040 um, 38,614 um2, under the 40,000 um2 ceiling.
+The value set records the cell area, the core and the utilization, and the floorplan script
+stops where the netlist gives another core.
+
+Width budget
+------------
+
+The stack (two 33.25 um macros back to back) and the tag column keep their widths, and the
+channels take what their cells and pins need; the west logic takes the rest. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Budget (um)
+     - Holds
+   * - West logic
+     - 90.94
+     - 80.0
+     - quad intake, predictor, address lanes, filter, queue (north-west, under ``l2_req_``),
+       demand front end, registers and APB bridge
+   * - Tag column
+     - 14.63
+     -
+     - sixteen tags and the register file
+   * - Bank channel
+     - 20.12
+     - 20.0
+     - pins of the two west macros; D4 register bits 0 to 255 with the pair select; the fill
+       buffer half of bits 0 to 255; the fill port register at its top
+   * - Bank stack
+     - 66.50
+     -
+     - four ``fakeram7_256x256``
+   * - East strip
+     - 25.00
+     - 25.0
+     - pins of the two east macros; D4 register bits 256 to 511; the fill buffer half of bits
+       256 to 511; the D5 response register under the ``dmd_rsp_`` pins
+
+Both channels stay above the plan's 15 um floor. The bank channel carries 1,050 macro pins
+at 0.144 um and about 840 um2 of cells; the east strip as many pins and about 860 um2 of
+cells, but the far corner (below) takes its northern part, so it is 5 um wider. The floorplan
+script stops if a channel or the west logic falls below its budget.
+
+Bank stack and tag column
+-------------------------
+
+The banks stand as a 2 x 2 stack flush with the south edge and the east strip. The lower pair
+stands R0 (west macro, pins west) and MY (east macro, pins east), back to back; the upper pair
+MX and R180 above it, 0.192 um apart before each macro moves by up to one M4 track onto the
+tracks. A macro's clock pin lies at the top edge of its unflipped outline, so the four clock
+pins and the address and control pins meet at the stack's middle (y about 85 um) (design
+review RD-2). The read data of the lower pair leaves at the bottom of the stack and that of the
+upper pair at its top; the D4 registers stand between them at the middle of each side, after
+the pair select. The stack is 168.2 um tall, which leaves a strip of 5.7 um over it.
+
+The tag column stands west of the bank channel, from the north edge down: the register file
+flush north, 15.5 um of gap, the prefetch copy (eight tags, 48.7 um, each way's two halves
+abutted, lower half first), 15.5 um of gap, the demand copy, and 11.6 um of floor under
+it. The gaps between the copies and under the register file stay above the 15 um floor; the
+floor under the demand copy is what the height leaves. One column fits, so the copies need no
+second column.
+
+Far corner and insertion budget
+-------------------------------
+
+The clock enters at the south-west corner (x 5.10 um). ``tpf_c0``'s first routed layout
+(run c0-1), read with ``flow/trunk_rate.tcl`` at the slow corner, gives:
+
+- the trunk: arrival 55.7 ps at the first trunk buffer's output (2 um from the entry) and
+  111.0 ps at the second's (125 um), so a repeated trunk stage with its wire costs 0.45 ps/um;
+- the sinks: the farthest at 279 um from the entry arrives at 287.4 ps, and the latest sink,
+  at 89 um, at 315.7 ps, the level's insertion.
+
+We take the insertion of this level as ``tpf_c0``'s plus the trunk rate times the extra reach
+of its farthest sink. The plan's 346 um would give 315.7 + 0.45 x 67 = 346 ps, 4 ps under the
+cap. The value set therefore bounds the reach of every clock sink at 330 um (Manhattan, from
+the clock entry), which gives an insertion budget of 315.7 + 0.45 x 51 = 339 ps, 11 ps under
+the 350 ps cap. The first clock tree on the placed design must come within 339 ps, with skew at
+most 80 ps, before routing starts.
+
+The floorplan holds the sinks in: placement blockages in steps of 5.4 um cover the part of the
+core beyond 330 um of the entry (the north-east corner, x + y above about 335 um: the
+east strip above y 117 to 142 um and the strip over the stack east of x
+160 um). The macro clock pins (at most 273 um away), the D4 registers at the
+middle of each side, the ``dmd_rsp_`` pins over the lower part of the east edge and the
+``l2_fill_`` pins west of the corner keep the registers that serve them inside. The floorplan
+rules check fails on any register or clock gate beyond the bound.
+
+Regions
+-------
+
+Expected routed cell area and density by region, from the units' synthesized areas, split by
+the logic each region holds, times 1.29 (``tpf_c0``'s routed cell area over its synthesized):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area (um2)
+     - Cells (um2, synthesized)
+     - Expected density
+   * - West logic
+     - 15,812
+     - 4,840
+     - 39%
+   * - Tag column
+     - 859
+     - 270
+     - 41% (``tpf_c0``'s)
+   * - Bank channel
+     - 3,499
+     - 840
+     - 31%
+   * - East strip
+     - 3,142
+     - 830
+     - 34%
+
+The free area leaves out macros and the far corner's blockages. The west logic is the
+sparsest region, since the stack's height, not the cells, sets the outline: about
+23,500 um2 of free area for about 8,750 um2 of routed cells. The density therefore sits in
+the channels and at the pins, and the first global placement is judged, as for ``tpf_c0``, by
+each region's peak and mean density in 5.4 um bins beside ``tpf_c0``'s at the same stage, by a
+global route of the placed design (overflow, the congestion map, the bank pins at 0.144 um
+and the crossings over the pair), by placed timing at the slow corner within 5% of the period
+and by the first clock tree against the budget above.
+
+The read data of bits 0 to 255 for the response crosses the pair, about 70 um, on M6 (the only
+horizontal layer over the macros below M7; M5 and M7 run vertically): about 2,600 M6 tracks
+over 168 um for about 300 nets (design review RD-6). The D4 register by the macros and the D5
+register by the pins keep that hop alone in its cycle.
+
+Pins
+----
+
+tpf's ports keep their edges and their order along each edge. Each group takes a span over the
+logic that it serves in this floorplan, and the pin script spreads the group's pins over it in
+tpf's order, on their layer's tracks (0.048 um) at least two tracks apart. Groups whose pins
+interleave along tpf's edge (``apb_`` and ``scan_`` on the south edge) share one span. The value
+set holds the spans, and the floorplan rules check holds each pin to its group's span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Span (um)
+     - Over
+   * - ``l2_req_``
+     - North
+     - 50
+     - 37.98 to 85.98
+     - the queue at the north-east of the west logic
+   * - ``l2_fill_``
+     - North
+     - 519
+     - 88.00 to 160.00
+     - tag column, bank channel and the west half of the stack, west of the far corner; 72 um, no less than tpf's 71.7 um, since parts of the group stand at the least step
+   * - ``dmd_rsp_``
+     - East
+     - 522
+     - 1.98 to 112.00
+     - east strip, below the far corner
+   * - ``dmd_req_``
+     - West
+     - 42
+     - 4.09 to 58.00
+     - demand front end, lower third
+   * - ``quad_``
+     - West
+     - 162
+     - 58.48 to 171.90
+     - quad intake
+   * - ``apb_``, ``scan_``
+     - South
+     - 149
+     - 14.51 to 210.01
+     - one span, since they interleave in tpf's order
+   * - ``core_rst_n``
+     - South
+     - 1
+     - 12.40
+     - reset synchronizer
+   * - ``core_clk``
+     - South
+     - 1
+     - 5.10
+     - south-west corner, the clock entry
+
+Power grid
+----------
+
+The grid keeps tpf's layers, widths and pitches. A bank draws its 10 mW planning figure plus
+its view's own power, about 13 mW over 2,793 um2, 4.7 uA/um2 against 7.7 for a tpf bank, and
+its M4 supply pins meet a macro-grid M5 strap every 2.16 um over its 33.25 um width, so its
+share of the drop stays within a tag's. The tags, the densest load, keep their power and
+their straps. Every macro still has M5, M6 and M7 straps of each net over it. The macros'
+current doubles (51.6 mW of fixed figures against 26.8), which falls on M8 and M9: their
+share grows from 1 mV to about 2 mV at the banks, within the 14 mV budget with the other
+levels' shares unchanged (12 mV for a tag, 8 mV for a standard cell). The static drop is
+checked by sign-off on the routed layout.
+
+Spares
+------
+
+Revision B's plan with ``tpf_c0``'s group of 13 cells, on a grid laid over the new core at
+about the same pitch: 11 columns by 8 rows (19.7 x 21.7 um), 88 groups. A group whose grid
+point falls on a macro, its halo or the far corner moves to the nearest free rows. With the
+three APB flops and their tie the level has 1,148 spares.
+
+
 Targets
 =======
 

@@ -199,10 +199,11 @@ def main():
         return (x, y, x + width, y + height)
 
     # OUTLINE AND UTILIZATION
-    if "die_area_target" in settings:
+    die_limit = settings.get("die_area_target", settings.get("die_area_limit"))
+    if die_limit is not None:
         die_area = (die_x1 - die_x0) * (die_y1 - die_y0)
         print(f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, {die_area:.0f} um2")
-        check.require(die_area <= settings["die_area_target"], f"die area {die_area:.0f} um2 over {settings['die_area_target']:.0f}")
+        check.require(die_area <= die_limit, f"die area {die_area:.0f} um2 over {die_limit:.0f}")
         outline = [float(value) for value in settings["core_outline"]]
         check.require(abs(core_width - outline[0]) < 0.001 and abs(core_height - outline[1]) < 0.001,
                       f"core {core_width:.3f} x {core_height:.3f} um, not the value set's {outline[0]} x {outline[1]}")

@@ -45,14 +45,15 @@ def read_spans(path):
 # Each group of an edge takes the span that the value set gives it. Groups whose pins interleave along the old
 # edge share one interval, which maps onto the union of their spans, so the order along the edge stays.
 def map_edge(edge, members, spans):
-    intervals = []
+    groups = {}
     for pin in members:
         span = next((s for s in spans if fnmatch.fnmatch(pin["name"], s[0])), None)
         if span is None or span[1] != edge:
             sys.exit(f"{pin['name']} has no span on the {edge} edge")
         pin["span"] = (span[2], span[3])
-        intervals.append([pin["along"], pin["along"], span[2], span[3]])
-    intervals.sort()
+        group = groups.setdefault(span[0], [pin["along"], pin["along"], span[2], span[3]])
+        group[0], group[1] = min(group[0], pin["along"]), max(group[1], pin["along"])
+    intervals = sorted(groups.values())
     merged = []
     for interval in intervals:
         if merged and interval[0] <= merged[-1][1] + 1e-9:

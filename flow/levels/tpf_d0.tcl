@@ -1,0 +1,42 @@
+# PERIOD AND OUTLINE
+source constraints/tpf_d0_values.sdc
+
+# MACROS
+set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeregfile_128x64}
+set bank_master fakeram7_256x256
+set bank_pattern {u_stage_banks*}
+set bank_order {*pair?0?*west* *pair?0?*east* *pair?1?*west* *pair?1?*east*}   ;# lower pair, then upper
+set macro_plan flow/levels/tpf_d0_macros.tcl
+
+# CELLS
+# As tpf_b0: repair may use SLVT logic cells, and the revised kit has no SLVT flop, latch or clock gate.
+set dont_use_cells {DFFHQx4_* DFFLQ* SDF*_R DFF*_R ICG*_R}
+
+# FLOORPLAN
+# The core follows from the value set's outline; the floorplan script stops below any width budget.
+unset frozen_core
+set core_utilization $start_utilization
+set east_strip $east_strip_budget
+set bank_channel [expr {$bank_channel_budget + 0.1}]   ;# the tags move sideways by up to one track for their pins
+set table_gap $tag_gap_height
+set copy_gap $tag_gap_height
+set pair_gap 0.192                     ;# two tracks after each pair's move onto the tracks
+set max_placed_utilization 0.62
+
+# PLACEMENT GATE
+set setup_target_ps [expr {-0.05 * $core_period}]
+
+# STATIC DROP
+set macro_power_mw {fakeram7_256x256 10.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.6}
+set macro_power_mw [dict map {master power} $macro_power_mw {expr {$power * $macro_power_period / $core_period}}]
+
+# SPARE CELLS
+# tpf_c0's group of 13 cells on an 11 x 8 grid, about tpf_c0's pitch over the larger core.
+set spare_grid {11 8}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_group_cells [list \
+  tie TIELOx1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R \
+  nand2b NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R \
+  ao22 AO22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf6 BUFx6f_ASAP7_75t_R dff $spare_flop]
+set spare_apb_pattern {u_apb_bridge*}
+set spare_apb_flops 3
