@@ -1,6 +1,6 @@
 # Landing checks, in the order that CI runs them. Each step logs to build/ci/.
 
-CI_STEPS ?= function function-1ghz function-b1 kit place equiv early floorplan
+CI_STEPS ?= function function-1ghz function-b1 function-d0 kit place equiv early floorplan
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -19,6 +19,7 @@ ci:
 ci-function: bench-signoff
 ci-function-1ghz: 1ghz-bench-signoff
 ci-function-b1: b1-bench-signoff
+ci-function-d0: d0-bench-signoff
 ci-kit: kit-compare-test
 ci-place: place
 ci-equiv: equiv-place
