@@ -5,7 +5,7 @@ source constraints/tpf_d0_values.sdc
 set macro_masters {fakeram7_256x256 fakeram7_64x28 fakeregfile_128x64}
 set bank_master fakeram7_256x256
 set bank_pattern {u_stage_banks*}
-set bank_order {*pair?0?*west* *pair?0?*east* *pair?1?*west* *pair?1?*east*}   ;# lower pair, then upper
+set bank_order {*pair*0*west* *pair*0*east* *pair*1*west* *pair*1*east*}   ;# lower pair, then upper
 set macro_plan flow/levels/tpf_d0_macros.tcl
 
 # CELLS
