@@ -40,10 +40,14 @@ D0_MAKE = $(MAKE) --no-print-directory LEVEL=tpf_d0 BUILD=$(D0_BUILD) BUILD_DIR=
 
 .PHONY: d0-src d0-bench d0-synth d0-finish d0-own-checks d0-views-commit d0-bench-signoff
 
+# The copy is made beside the old one and replaces it only where it differs, so that a run reading the sources is
+# not disturbed by another target that makes them again.
 d0-src:
-	@rm -rf $(D0_SRC) && mkdir -p $(D0_SRC)/tests
-	@cp -r rtl tb model $(D0_SRC)/ && cp -r tests/cases $(D0_SRC)/tests/
-	@for patch in $(D0_PATCHES); do patch -p1 -s -d $(D0_SRC) < $$patch || exit 1; done
+	@mkdir -p $(D0_BUILD) && new=$$(mktemp -d $(D0_BUILD)/src.XXXXXX) && mkdir -p $$new/tests \
+	  && cp -r rtl tb model $$new/ && cp -r tests/cases $$new/tests/ \
+	  && for patch in $(D0_PATCHES); do patch -p1 -s -d $$new < $$patch || { rm -rf $$new; exit 1; }; done \
+	  && if diff -r -q $$new $(D0_SRC) > /dev/null 2>&1; then rm -rf $$new; \
+	     else rm -rf $(D0_SRC) && mv $$new $(D0_SRC); fi
 	@echo "d0 sources: $(D0_SRC) with $(D0_PATCHES)"
 
 d0-bench: d0-src

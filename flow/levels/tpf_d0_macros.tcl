@@ -68,18 +68,32 @@ puts [format "floor over_stack %6.2f um" [expr {$core_top - $upper_bottom - $ban
 
 # FAR CORNER
 # No cell stands farther from the clock entry than the sink distance of the value set (Manhattan), so that the
-# tree's insertion stays within the specification's budget. Blockages in steps of 5.4 um cover the corner beyond.
+# tree's insertion stays within the specification's budget. Each row ends where its top edge meets that distance,
+# and rows wholly beyond it go, so the corner gets neither cells nor taps.
 set entry_x [expr {$core_left + $clock_pin_offset}]
 set dbu [$block getDbUnitsPerMicron]
-set corner_blockages 0
-for {set x0 [expr {$core_right - 5.4}]} {$x0 > $core_left} {set x0 [expr {$x0 - 5.4}]} {
-  set y0 [expr {$sink_distance_limit - ($x0 + 5.4 - $entry_x)}]
-  if {$y0 >= $core_top} {
-    break
+set trimmed 0
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set top [expr {[$box yMax] / double($dbu)}]
+  set reach [expr {$sink_distance_limit + $entry_x - $top}]
+  if {[$box xMax] / double($dbu) <= $reach} {
+    continue
   }
-  set y0 [expr {max($y0, $core_bottom)}]
-  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(min($x0 + 5.4, $core_right) * $dbu)}] [expr {round($core_top * $dbu)}]
-  incr corner_blockages
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] origin_x origin_y
+  set sites [expr {int(floor(($reach * $dbu - $origin_x) / $spacing))}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites <= 0} {
+    incr removed
+    continue
+  }
+  odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
+  incr trimmed
 }
-puts [format "far corner: %d blockages beyond %.0f um of the clock entry" $corner_blockages $sink_distance_limit]
+puts [format "far corner: %d rows shortened and %d removed beyond %.0f um of the clock entry" $trimmed $removed \
+  $sink_distance_limit]
