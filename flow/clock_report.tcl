@@ -3,10 +3,20 @@ set corner $::env(CLOCK_CORNER)
 set corners [list $corner [dict get $corner_processes $corner]]
 source $::env(FLOW_DIR)/libraries.tcl
 set build $::env(LAYOUT_BUILD)
-read_db $build/final.odb
+# The routed layout with its extracted wires; CLOCK_STAGE=cts reads the first tree on the placed design with wires
+# estimated from the placement, as the tree stage sees them.
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
+read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
-read_spef $build/final.spef
+if {$stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set mode [file rootname [file tail $::env(CLOCK_SDC)]]
 set block [ord::get_db_block]
 

@@ -190,6 +190,24 @@ foreach iterm $macro_clock_pins {
   incr macro_index
   puts [format "macro %s beside %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
 }
+
+# A level that sets macro_parent_upsize gives each tree buffer that now also drives macro buffers the strong tree
+# buffer, since a macro buffer loads its parent like a leaf.
+if {[info exists macro_parent_upsize] && $macro_parent_upsize} {
+  set upsized 0
+  for {set index 0} {$index < $macro_index} {incr index} {
+    set parent [[[$block findInst clkbuf_macro_$index] findITerm A] getNet]
+    foreach iterm [$parent getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+          && [[$driver getMaster] getName] ne $tree_buffer} {
+        $driver swapMaster [$db findMaster $tree_buffer]
+        incr upsized
+      }
+    }
+  }
+  puts "macro parents: $upsized tree buffers set to $tree_buffer"
+}
 detailed_placement
 estimate_parasitics -placement
 

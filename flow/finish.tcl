@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set build $::env(LAYOUT_BUILD)
-read_db $build/route.odb
+# A level with an ECO stage after routing finishes its database.
+read_db $build/[expr {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne "" ? $::env(FINISH_FROM) : "route"}].odb
 source $::env(FLOW_DIR)/modes.tcl
 source $platform/setRC.tcl
 

@@ -32,7 +32,7 @@ D0_MAKE = $(MAKE) --no-print-directory LEVEL=tpf_d0 BUILD=$(D0_BUILD) BUILD_DIR=
   SYNTH_DIR=$(D0_BUILD)/synth SYNTH_KIT=$(B0_KIT) SYNTH_RTL='$(D0_SRC)/rtl/*.sv' STAMP_FILES_rtl='$(D0_SRC)/rtl/*.sv' \
   SYNTH_MACROS='$(D0_MACROS)' LAYOUT_NETLIST=$(D0_BUILD)/synth/tpf.v LAYOUT_BUILD=$(D0_BUILD)/layout \
   VIEWS_BUILD=$(D0_BUILD)/views PLATFORM_DIR=$(B0_KIT) PIN_SOURCE=$(LAYOUT_BUILD)/final.def \
-  PIN_VALUES=constraints/tpf_d0_values.sdc PIN_OPTIONS=--spans \
+  PIN_VALUES=constraints/tpf_d0_values.sdc PIN_OPTIONS=--spans FINISH_FROM=eco \
   LAYOUT_SDC=constraints/tpf_d0_func.sdc LAYOUT_SHIFT_SDC=constraints/tpf_d0_shift.sdc \
   SIM_ROOT=$(abspath $(D0_SRC)) SIM_BUILD=$(abspath $(D0_BUILD))/sim SIM_PERIOD=$(D0_PERIOD_NS) \
   MACRO_MODELS='$(abspath $(D0_SRC))/tb/macros/*.v' OWN_BUILD=$(D0_BUILD)/ownchecks \

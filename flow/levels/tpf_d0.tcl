@@ -23,6 +23,25 @@ set copy_gap $tag_gap_height
 set pair_gap 0.192                     ;# two tracks after each pair's move onto the tracks
 set max_placed_utilization 0.62
 
+# CLOCK TREE
+# The first tree had two more levels than tpf_c0's, with leaves of 19 registers on average against 23: the sparse
+# west logic spreads the registers, so the leaf clusters filled up to their span before their count. The clusters
+# may span more, and the leaves keep their count.
+set tree_cluster_diameter 60
+
+# The tree buffers that the macros hang on also get the strong tree buffer: on the first tree a BUFx4 that drove
+# four tag macros' buffers took 52 ps, against about 30 for its peers.
+set macro_parent_upsize 1
+
+# The tree is nine levels deep over the larger die, each stage 30 to 50 ps at the slow corner, so the trunk and tree
+# buffers are the SLVT ones (the clock gates stay LVT, as the revised kit has no SLVT gate).
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tree_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# LAST VIOLATIONS
+set eco_rounds 3                       ;# ECO rounds on the routed database, at most
+
 # PLACEMENT GATE
 set setup_target_ps [expr {-0.05 * $core_period}]
 
