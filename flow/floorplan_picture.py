@@ -3,12 +3,16 @@ import re
 
 import pya
 
-# KLayout sets def_file, out, platform, settings_file and width (-rd).
+# KLayout sets def_file, out, platform, settings_file and width (-rd), and may set level_file, a level's own
+# settings, read after the shared ones.
 settings = {}
-for line in open(settings_file):
-    match = re.match(r"\s*set\s+(\w+)\s+\{?([^};]*)\}?", line)
-    if match:
-        settings[match.group(1)] = match.group(2).split()
+for path in [settings_file, globals().get("level_file", "")]:
+    if not path:
+        continue
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+\{?([^};]*)\}?", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split()
 
 # PLACEMENT ONLY
 # Wires would hide the cells at this scale, so the DEF is read with cell outlines and pins and nothing else.
