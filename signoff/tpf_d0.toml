@@ -98,6 +98,11 @@ sdc = ["constraints/tpf_d0_shift.sdc"]
 name = "fakeram7_256x256"
 model = ["build/d0/src/tb/macros/fakeram7_256x256.v"]
 
+# tpf's banks, for reading the start of [frozen] (tpf's final DEF); this level places none.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$kit/lef/fakeram_256x128.lef"
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.v"]
