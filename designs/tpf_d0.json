@@ -74,7 +74,7 @@
       "+test=case +case=steady_x,edges_and_mips,interleaved_redirect",
       "+test=directed,victim_upper,fill_other_pair",
       "+test=murphi,reset_upper",
-      "+test=epoch_wrap,set_bit6,pair_alternate",
+      "+test=epoch_wrap,set_bit6,pair_alternate,prefetch_half",
       "+test=dist_cap"
     ]
   },

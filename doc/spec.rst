@@ -1758,6 +1758,10 @@ still conflicts at 128 sets. It adds:
   other pair;
 - ``victim_upper``: victim choice (INVALID first, then round robin) in sets 64 to 127;
 - ``reset_upper``: a core reset with fills outstanding to the upper pair;
+- ``prefetch_half``: prefetch candidates that alternate set bit 6 at one tag row, back to back,
+  where one of each pair is already staged and must be dropped as a duplicate and the other,
+  whose tag the other half holds, must be requested (added after the own mutant check found the
+  prefetch copy's half select killed only by older tests);
 - in the workload run, the mean lines held (valid flops set) and slots live per cycle.
 
 The mutants of the new logic that the bench must kill are the pair select, the tag-half

@@ -20,7 +20,7 @@ D0_SIM_RUNS = +test=workload; \
   +test=case +case=steady_x,edges_and_mips,interleaved_redirect; \
   +test=directed,victim_upper,fill_other_pair; \
   +test=murphi,reset_upper; \
-  +test=epoch_wrap,set_bit6,pair_alternate; \
+  +test=epoch_wrap,set_bit6,pair_alternate,prefetch_half; \
   +test=dist_cap
 
 D0_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1000 }' constraints/tpf_d0_values.sdc)
