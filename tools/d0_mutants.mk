@@ -4,7 +4,7 @@
 # where a Verilator build takes minutes. Registers and memories start at 0, as in Verilator's runs without a random
 # reset, so that a mutant is not killed by an unknown value alone. Each simulator process keeps a second thread, so
 # two jobs hold four.
-D0_MUTANT_RUNS ?= invalidate,fill_all;directed,victim_upper,fill_other_pair;murphi,reset_upper;epoch_wrap,set_bit6,pair_alternate
+D0_MUTANT_RUNS ?= invalidate,fill_all;directed,victim_upper,fill_other_pair;murphi,reset_upper;epoch_wrap,set_bit6,pair_alternate,prefetch_half
 D0_MUTANT_JOBS ?= 2
 D0_MUTANT_OPTIONS ?=
 
