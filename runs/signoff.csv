@@ -179,6 +179,44 @@ tpf_c0,setup_slack_ns,0.062846
 tpf_c0,synth_cells,41288
 tpf_c0,timed_endpoints,48682
 tpf_c0,wire_length_um,367376
+tpf_d0,bench_allocations_per_cycle,0.438
+tpf_d0,bench_apb_access_pclk_cycles,6
+tpf_d0,bench_bank_bytes_per_cycle,63.94
+tpf_d0,bench_burst_allocations,16
+tpf_d0,bench_burst_allocations_per_cycle,0.517
+tpf_d0,bench_burst_ready_low_cycles,21
+tpf_d0,bench_cycles,7157
+tpf_d0,bench_demand_responses,1787
+tpf_d0,bench_demands_per_cycle,0.562
+tpf_d0,bench_dr2_candidates_per_allocation,5.4
+tpf_d0,bench_dr2_steady_allocations,80
+tpf_d0,bench_fill_burst_fills_per_cycle,1
+tpf_d0,bench_fills_per_cycle,0.437
+tpf_d0,bench_hit_latency_max,5
+tpf_d0,bench_hits_per_cycle,0.562
+tpf_d0,bench_l2_issues_per_cycle,0.438
+tpf_d0,bench_lines_held_mean,328.6
+tpf_d0,bench_predictions_per_cycle,1.393
+tpf_d0,bench_quads_per_cycle,1
+tpf_d0,bench_queue_full_blocks,72
+tpf_d0,bench_slots_live_mean,5.4
+tpf_d0,bench_starved_fill_credit_cycles,16
+tpf_d0,bench_starved_fill_cycles,16
+tpf_d0,bench_window_end_ns,4091.7
+tpf_d0,bench_window_start_ns,1868.2
+tpf_d0,cell_area_um2,8886.31
+tpf_d0,core_area_um2,37764.6
+tpf_d0,die_area_um2,38614
+tpf_d0,excepted_endpoints,4480
+tpf_d0,exceptions,16
+tpf_d0,hold_slack_ns,0.012486
+tpf_d0,max_delays_ns,11.1111
+tpf_d0,period_ns,1.1111
+tpf_d0,power_mw,126.695
+tpf_d0,setup_slack_ns,0.104453
+tpf_d0,synth_cells,44164
+tpf_d0,timed_endpoints,52150
+tpf_d0,wire_length_um,539187
 tpf_eco,bench_allocations_per_cycle,0.438
 tpf_eco,bench_apb_access_pclk_cycles,6
 tpf_eco,bench_bank_bytes_per_cycle,63.97
