@@ -41,6 +41,10 @@ set classes {
   "capped confidence"  {u_stream_pred.q4_conf*}
   "register read data" {u_regs.cfg_rdata*}
 }
+# A level may name its own classes in a file of its own (PATHS_CLASSES).
+if {[info exists ::env(PATHS_CLASSES)] && $::env(PATHS_CLASSES) ne ""} {
+  source $::env(PATHS_CLASSES)
+}
 set table [open $::env(PATHS_TABLE) w]
 foreach {name pattern} $classes {
   set ends [get_pins -quiet $pattern/D]

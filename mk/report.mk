@@ -3,6 +3,7 @@
 # from the run's own netlist, parasitics and constraints, as a table for its run record.
 PATHS_RUN ?= $(BUILD)/signoff/tpf
 PATHS_BUILD ?= $(BUILD)/paths/$(notdir $(PATHS_RUN))
+PATHS_CLASSES ?=
 PATHS_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 PYTHON ?= python3
 
@@ -48,7 +49,7 @@ power-split:
 .PHONY: class-paths
 class-paths: $(PATHS_RUN)/report.json $(call src,flow/class_paths.tcl)
 	@mkdir -p $(PATHS_BUILD)
-	@PATHS_RUN=$(PATHS_RUN) PATHS_MODE=func PATHS_CORNER=SS PATHS_TABLE=$(PATHS_BUILD)/classes.tsv \
+	@PATHS_RUN=$(PATHS_RUN) PATHS_MODE=func PATHS_CORNER=SS PATHS_TABLE=$(PATHS_BUILD)/classes.tsv PATHS_CLASSES=$(PATHS_CLASSES) \
 	  $(PATHS_TIMER) -no_splash -exit flow/class_paths.tcl > $(PATHS_BUILD)/classes.log 2>&1 \
 	  || { grep -v '^Warning' $(PATHS_BUILD)/classes.log | tail -20; exit 1; }
 	@grep -E ' ps ' $(PATHS_BUILD)/classes.log
