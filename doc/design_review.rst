@@ -451,3 +451,71 @@ listed.
        floorplan script fails if a channel or the west logic falls below it.
      - the floorplan script's own stop (seen at the first floorplan, east strip 14.98 um);
        floorplan rules check
+
+Revision D review
+=================
+
+The plan for revision D (level ``tpf_d0``) was reviewed once before its work began, by reading
+and recomputing only. The findings below were settled in the work order and are covered as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RD-1
+     - The need was stated as twice the blocks in flight, but 32 queue slots and the 5-bit
+       ``l2_fill_id`` stay, so only the blocks held double.
+     - serious
+     - The need is stated as blocks held; the queue and ``l2_fill_id`` stay, and the workload
+       run prints the mean lines held and slots live.
+     - the workload figures of revision D's bench beside revision B1's (run d0-1: 328.6
+       lines held against 178.6, 5.4 slots live in both)
+   * - RD-2
+     - With the upper pair's clock pins at the top of the stack and registers up the east edge,
+       the farthest sink lay about 390 um from the entry, and insertion would reach 341 to
+       350 ps against the 350 ps cap.
+     - serious
+     - Upper pair mirrored about X (MX, R180), so all four clock pins meet at the stack's
+       middle; ``dmd_rsp_`` pins low on the east edge and ``l2_fill_`` pins west of the far
+       corner; no register beyond a sink distance that the specification derives with its
+       insertion budget (330 um, 339 ps); the first tree judged before routing.
+     - floorplan rules check (sink distance) and its fault ``sink_in_far_corner``; run d0-1's
+       first-tree record; the own clock report at sign-off
+   * - RD-3
+     - The plan said no kit macro has a write mask, but ``fakeregfile_128x64`` has one.
+     - minor
+     - The reason is stated truly: a masked register file would change the tag ports and the
+       schedule that the protocol model checked.
+     - specification section "Revision D", subsection "Memories"
+   * - RD-4
+     - Tests whose blocks share one of 64 sets stop conflicting at 128 sets; "a hit waits for
+       the other pair" cannot happen.
+     - minor
+     - Conflict tests take their stride from the set count; the case became a fill held back
+       by back-to-back hits, then written to the other pair.
+     - revision D's bench: eviction counts of the conflict tests at 128 sets equal those at 64
+       (bench patch); the tests fail with the old stride
+   * - RD-5
+     - The kit's 256x256 simulation model ORs write data into the old word and drives X with
+       chip enable low.
+     - minor
+     - The bench uses our own model behind the wrapper.
+     - revision D's bench and the four-state run on the final netlist (own check
+       ``xcheck-netlist`` at ``tpf_d0``)
+   * - RD-6
+     - The crossing over the pair was planned on M5 to M7, but over the macros only M6 runs
+       horizontally; the die ceiling allows 11.5%, not 12%, above the cell estimate.
+     - minor
+     - Stated as M6 and about 11%.
+     - run d0-1: the placed design's congestion map and the router's layer use
+   * - RD-7
+     - About 550 more flops on the frozen 32 scan chains.
+     - minor
+     - 11,372 plus 550 flops in 32 chains is about 372 a chain, under the 600 limit.
+     - scan stitch of run d0-1 (379 or 380 flops a core chain) and the own scan-shift check
