@@ -423,6 +423,92 @@ bridge: 628 cells, every standard-cell site within 15.6 um of a complete group (
 run c0-1). The static drop is 0.85% with the same grid pitches in the smaller outline, and the
 power at the workload is 78.3 mW, as for ``tpf_b0`` (sign-off, run c0-1).
 
+Revision D
+==========
+
+``tpf_d0`` is revision B1's function (``CTRL[3:2] DIST_CAP``, as ``tpf_b1``) with revision B's
+spare plan and a staging buffer of 512 lines (32 KB, four-way, 128 sets), on new base masks, at
+900 MHz on the revised kit (run d0-1). The ports, their protocols, the 32 queue slots, the six
+fill credits and the 5-cycle hit are as in tpf; ``l2_fill_id`` stays 5 bits. It is not a
+drop-in: the die is larger and the pins have new coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``tpf`` to ``tpf_b1``
+     - ``tpf_d0``
+   * - Die
+     - 178.254 x 142.830 um, 25,460 um2
+     - 219.348 x 176.040 um, 38,614 um2
+   * - Core, 1.08 um inside the die
+     - 176.094 x 140.670 um
+     - 217.188 x 173.880 um
+   * - SRAMs
+     - 13: four ``fakeram_256x128``, eight ``fakeram7_64x28``, one ``fakeregfile_128x64``
+     - 21: four ``fakeram7_256x256``, sixteen ``fakeram7_64x28``, one ``fakeregfile_128x64``
+   * - Macro power for the static drop
+     - 5 mW per bank (the requirements' figure)
+     - 10 mW per ``fakeram7_256x256``, a planning figure of this derivative, not a measured
+       one; 0.6 mW per tag macro and 2 mW for the register file as before
+   * - Ports, edges, pin order along each edge
+     - tpf's
+     - the same (sign-off ``frozen`` against tpf's final DEF)
+   * - Pin coordinates and layers
+     - tpf's
+     - new coordinates, same layers (M4 west and east, M5 north and south)
+   * - ``core_clk`` pin
+     - 5.1 um from the south-west corner
+     - 5.1 um from the south-west corner
+   * - Port budgets, clocks, modes, registers
+     - tpf's, ``DIST_CAP`` from ``tpf_b1`` on
+     - the same as ``tpf_b1``
+   * - Views
+     - per level
+     - ``make d0-views``: LEF and Liberty committed in ``views/d0/``, SDC ``tpf_d0_func.sdc`` and
+       ``tpf_d0_shift.sdc``
+
+Each pin keeps its edge and its place in tpf's order; each group takes a span over the logic
+that it serves in this floorplan (value set of ``tpf_d0``): on the north edge ``l2_req_`` at
+38.0 to 86.0 um and ``l2_fill_`` at 88.0 to 160.0 um from the west die edge; on the east edge
+``dmd_rsp_`` at 2.0 to 112.0 um from the south die edge; on the west edge ``dmd_req_`` at 4.1 to
+58.0 um and ``quad_`` at 58.5 to 171.9 um; on the south edge ``core_clk`` at 5.1 um,
+``core_rst_n`` at 12.4 um, and ``apb_`` and ``scan_`` at 14.5 to 210.0 um. The LEF gives each
+pin's shape. The banks stand as a 2 x 2 stack at the east side, so the texture processor's
+floorplan sees macros behind the east strip of the block, and its own wires over the block
+stay on M8 and above as before.
+
+The clock tree of ``tpf_d0`` (own clock report, run d0-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+     - Skew, slow
+   * - ``core_clk``
+     - 293 to 334 ps
+     - 221 to 255 ps
+     - 183 to 212 ps
+     - 41 ps
+   * - ``apb_pclk``
+     - 88 to 90 ps
+     - 63 to 65 ps
+     - 50 to 52 ps
+     - 2 ps
+
+The ``core_clk`` tree is about 18 ps later than ``tpf_c0``'s at the slow corner: a texture
+processor that balances its tree to this block allows for that, or takes the figures of the
+Liberty views. The spares stand in 88 groups on an 11 x 8 grid over the core (pitch 19.7 x
+21.7 um), each as in ``tpf_c0``, with three scan flops on ``apb_pclk`` beside the APB bridge:
+1,148 cells, every standard-cell site within 15.5 um of a complete group (own spare report,
+run d0-1). No register or clock gate stands farther than 330 um (Manhattan) from the clock
+pin; the north-east corner of the core has no rows.
+
 Estimates
 =========
 
