@@ -662,3 +662,18 @@ prints ``FIGURE bank_bytes_per_cycle`` over a sustained window in which lookups 
 the banks busy, and it must reach 60.8 (95% of 64 bytes per cycle). It also prints quads,
 predictions, allocations and L2 requests per cycle. Allocations run at one every two cycles at
 most.
+
+Revision D
+==========
+
+Level ``tpf_d0`` has the ports, widths, protocols, registers and outcomes above, with the CTRL field
+``DIST_CAP`` as in ``tpf_b1``. What changes for the integrator:
+
+- The staging buffer holds 512 lines (32 KB, four ways of 128 sets). A block stays staged longer
+  under the same stream, so more lookups of blocks fetched far ahead hit; a lookup still hits,
+  misses or cancels as described above, with the same 5-cycle hit.
+- The queue keeps 32 slots and ``l2_fill_id`` stays 5 bits, so at most 32 blocks are
+  outstanding at L2 and the L2 side sees the same request and fill rates.
+- An invalidate (``CTRL.INV``) clears all 512 lines in the same way and time.
+- The die, the pin coordinates and the SRAMs are new; the integration notes, section
+  "Revision D", give them.
