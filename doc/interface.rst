@@ -669,9 +669,9 @@ Revision D
 Level ``tpf_d0`` has the ports, widths, protocols, registers and outcomes above, with the CTRL field
 ``DIST_CAP`` as in ``tpf_b1``. What changes for the integrator:
 
-- The staging buffer holds 512 lines (32 KB, four ways of 128 sets). A block stays staged longer
-  under the same stream, so more lookups of blocks fetched far ahead hit; a lookup still hits,
-  misses or cancels as described above, with the same 5-cycle hit.
+- The staging buffer holds 512 lines (32 KB, four ways of 128 sets), so a block fetched far
+  ahead of its lookup is evicted later under the same stream. A lookup still hits, misses or
+  cancels as described above, with the same 5-cycle hit.
 - The queue keeps 32 slots and ``l2_fill_id`` stays 5 bits, so at most 32 blocks are
   outstanding at L2 and the L2 side sees the same request and fill rates.
 - An invalidate (``CTRL.INV``) clears all 512 lines in the same way and time.
