@@ -1920,6 +1920,13 @@ the clock entry), which gives an insertion budget of 315.7 + 0.45 x 51 = 339 ps,
 the 350 ps cap. The first clock tree on the placed design must come within 339 ps, with skew at
 most 80 ps, before routing starts.
 
+Run d0-1 measured the first tree on the placed design with the own clock report at the tree
+stage, wires estimated from the placement: 358.0 ps, above this gate. That estimate reads routed
+trees lower (``tpf_c0``: 337.2 ps estimated, 315.7 ps routed), so the gate compares an estimate
+with a routed budget; routing started on that tree, and the routed tree read 334.3 ps with
+41.2 ps of skew. The gate stands as written here, and its miss is listed with the level's known
+limits.
+
 The floorplan holds the sinks in: placement blockages in steps of 5.4 um cover the part of the
 core beyond 330 um of the entry (the north-east corner, x + y above about 335 um: the
 east strip above y 117 to 142 um and the strip over the stack east of x
