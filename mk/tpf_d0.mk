@@ -92,3 +92,24 @@ d0-views-commit: d0-views
 # The level's bench, coverage and mutants, on its patched copy, as sign-off runs them.
 d0-bench-signoff: $(KIT_BUILD)/setRC.tcl d0-src
 	signoff run $(D0_SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-d0 -j $(THREADS)
+
+# WORKLOAD AT 64 SETS
+# Revision B1's bench prints neither lines held nor slots live. This target runs revision D's bench with its set
+# count put back to 64 on revision B1's RTL, with the 256x128 bank model that revision D's bench patch removes
+# restored beside it, so that the workload's figures of both sizes come from make targets. Only the workload test
+# runs: the tests that revision D added expect 128 sets.
+D0_B1_WORKLOAD := $(D0_BUILD)/workload-b1
+.PHONY: d0-workload-b1
+d0-workload-b1:
+	@rm -rf $(D0_B1_WORKLOAD) && mkdir -p $(D0_B1_WORKLOAD)/src/tests \
+	  && cp -r rtl tb model $(D0_B1_WORKLOAD)/src/ && cp -r tests/cases $(D0_B1_WORKLOAD)/src/tests/ \
+	  && for patch in eco/bench.patch eco/rtl.patch revd/bench.patch; do \
+	       patch -p1 -s -d $(D0_B1_WORKLOAD)/src < $$patch || exit 1; done \
+	  && cp tb/macros/fakeram_256x128.v $(D0_B1_WORKLOAD)/src/tb/macros/ \
+	  && grep -c '^  localparam int SETS  = 128;$$' $(D0_B1_WORKLOAD)/src/tb/tpf_tb_pkg.sv | grep -qx 1 \
+	  || { echo "FAIL d0-workload-b1: the bench's set count line was not found once"; exit 1; }
+	@sed -i 's/^  localparam int SETS  = 128;$$/  localparam int SETS  = 64;/' $(D0_B1_WORKLOAD)/src/tb/tpf_tb_pkg.sv
+	@$(MAKE) --no-print-directory bench SIM_ROOT=$(abspath $(D0_B1_WORKLOAD))/src \
+	  SIM_BUILD=$(abspath $(D0_B1_WORKLOAD))/sim SIM_RUNS='+test=workload'
+	@grep -E '^(FIGURE (lines_held_mean|slots_live_mean|hits_per_cycle|allocations_per_cycle)|COUNTERS) ' \
+	  $(D0_B1_WORKLOAD)/sim/run1.log

@@ -234,10 +234,11 @@ Allocations a cycle            0.438               0.438
 Bank bytes a cycle             63.97               63.94
 =============================  ==================  ==================
 
-Revision B1's bench prints neither lines held nor slots live. Revision D's bench, run once at 64 sets on revision
-B1's RTL while it was written (not a make target), printed 178.6 lines held and 5.4 slots live: the buffer holds
-about 1.8 times the lines in the same workload, with the same slots live, hits and allocations (design review
-RD-1). Hits and allocations are equal at both sizes, so this workload shows the larger buffer in the lines held
+Revision B1's bench prints neither lines held nor slots live. Revision D's bench at 64 sets on revision B1's RTL
+printed 178.6 lines held and 5.4 slots live: first in one run while the bench was written, then again, the same
+figures and counters (1,777 hits, 1,450 allocations), from ``make d0-workload-b1``, a target added after run d0-1
+and run on 2026-12-26 from the working checkout of commit cb9819d. The buffer holds about 1.8 times the lines in
+the same workload, with the same slots live, hits and allocations (design review RD-1). Hits and allocations are equal at both sizes, so this workload shows the larger buffer in the lines held
 only.
 
 Paths by class
