@@ -128,3 +128,10 @@ Open
 
 Nothing stands in ``tb/pending`` or ``signoff/pending``. The limits of revision D that the README lists (first-tree
 gate as written, planning-figure power, densities) stand as they were at run d0-1.
+
+CI after the release
+--------------------
+
+Run ci-6: ``.ci/run`` on a clean clone of commit c4c2d8a (the commit that declares the release), with an empty
+HOME and the system PATH, on an otherwise idle machine, ended ``9 passed, 0 failed`` in 1,294 s: the four function
+checks side by side (435 to 558 s), kit 1 s, place 40 s, equiv 21 s, early 661 s, floorplan 4 s.
