@@ -44,6 +44,24 @@ POWER_RUNS ?= tpf tpf_eco tpf_1ghz
 power-split:
 	@$(PYTHON) flow/power_split.py $(foreach run,$(POWER_RUNS),$(run)=$(BUILD)/signoff/$(run)/report.json)
 
+# POWER BY INSTANCE GROUP
+# Sign-off's power of each instance, by clock branch, register group with its gate, hold-cell class and logic, for
+# the first level and beside it each further one. A level's files are its last sign-off run and its routed netlist.
+POWER_GROUP_LEVELS ?= tpf_c0 tpf_e0
+POWER_GROUP_OUT ?= $(BUILD)/power-groups
+
+power_group_files = $(BUILD)/signoff/$(1)/power/instances.tsv,$(BUILD)/$(patsubst tpf_%,%,$(1))/layout/final.v,$\
+  $(BUILD)/signoff/$(1)/activity/activity.tcl,$(BUILD)/signoff/$(1)/report.json,signoff/$(1).limits.toml
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_GROUP_OUT)
+	@first=$(firstword $(POWER_GROUP_LEVELS)); files="$(call power_group_files,$(firstword $(POWER_GROUP_LEVELS)))"; \
+	  IFS=, read -r instances netlist activity report limits <<< "$$files"; \
+	  $(PYTHON) flow/power_groups.py --instances $$instances --netlist $$netlist --activity $$activity --report $$report \
+	    --limits $$limits --tsv $(POWER_GROUP_OUT)/groups.tsv --top 40 \
+	    $(foreach level,$(wordlist 2,9,$(POWER_GROUP_LEVELS)),--compare $(level)=$(call power_group_files,$(level)))
+
 # PATHS BY CLASS
 # The worst setup path into the classes of endpoints that revision B1 touches, from a run's own files.
 .PHONY: class-paths
