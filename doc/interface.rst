@@ -677,3 +677,17 @@ Level ``tpf_d0`` has the ports, widths, protocols, registers and outcomes above,
 - An invalidate (``CTRL.INV``) clears all 512 lines in the same way and time.
 - The die, the pin coordinates and the SRAMs are new; the integration notes, section
   "Revision D", give them.
+
+Revision E
+==========
+
+Level ``tpf_e0`` is a drop-in for ``tpf_c0``. Its ports, widths, protocols, registers and
+outcomes are revision B1's, as at ``tpf_c0``, and every output port behaves as ``tpf_c0``'s in
+every cycle, including the one-cycle confidence update, the 5-cycle demand hit and the timing of
+APB accesses and invalidates. What changes for the integrator:
+
+- The standard cells draw less power at the workload, because more registers are clock gated.
+  The integration notes, section "Revision E", give the figures.
+- In shift mode every flop is clocked, as before, since each new gate is opened by ``scan_en``.
+
+The die, pin coordinates, pin order and SRAMs are ``tpf_c0``'s.

@@ -2086,3 +2086,259 @@ Targets
      - One bank access a cycle, 60.8 bytes per cycle or more in the workload run
    * - About 50,000 cells and 13 SRAMs
      - ``LANES`` set after the first synthesis, cell ceiling 100,000
+
+Revision E: power recovery on the compact tile
+==============================================
+
+The tile's power counts 48 times in the GPU. Revision E is ``tpf_c0`` with its standard-cell
+power at the workload cut by 13%, from 15.53 mW to at most 13.5 mW (sign-off's clock-tree,
+register and logic figures summed), on new base masks: level ``tpf_e0``, a drop-in for
+``tpf_c0``. Function, bench, memories, outline, pins, macro places, value set and spare plan are
+``tpf_c0``'s. Only the clock gating of registers changes, as a patch of its own applied after
+revision B1's RTL patch. The macro power (62.73 mW at ``tpf_c0``) is fixed by the memories and
+their planning figures and is recorded beside the goal, not counted in it.
+
+Where the power goes
+--------------------
+
+The split below is sign-off's power of each instance (typical corner, the workload's window of
+2,000 cycles from 1,798.2 to 4,021.6 ns) in ``tpf_c0``'s sign-off run on the final DEF and
+netlist with release 1.4's hashes (63e3ce9e, 81993b3f), grouped by ``make power-groups``. The
+groups add up to sign-off's clock, register and logic figures to 0.001 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+     - uW each
+   * - Clock buffers above the gates (root, trunk, ungated leaves, macro leaves)
+     - 179
+     - 2.286
+     - 12.8
+   * - Clock buffers below the gates
+     - 387
+     - 1.163
+     - 3.0
+   * - Clock buffers of ``apb_pclk``
+     - 6
+     - 0.006
+     - 1.1
+   * - Clock gates
+     - 81
+     - 0.177
+     - 2.2
+   * - Flops on gated branches
+     - 8,413
+     - 4.360
+     - 0.52
+   * - Flops on ungated branches of ``core_clk``
+     - 2,818
+     - 3.366
+     - 1.19
+   * - Flops of ``apb_pclk``
+     - 84
+     - 0.011
+     - 0.13
+   * - Synchronizer flops
+     - 10
+     - 0.005
+     - 0.54
+   * - Spare flops
+     - 51
+     - 0.055
+     - 1.08
+   * - Hold cells on functional data inputs (flop D pins)
+     - 1,821
+     - 0.163
+     - 0.09
+   * - Hold cells on macro data pins (mostly the banks' write data)
+     - 535
+     - 0.168
+     - 0.31
+   * - Hold cells on scan links
+     - 6,716
+     - 0.113
+     - 0.02
+   * - Hold cells at output ports, and on several classes at once
+     - 292
+     - 0.036
+     - 0.12
+   * - Other logic, spare logic included
+     - 33,086
+     - 3.618
+     - 0.11
+   * - Standard cells
+     -
+     - 15.529
+     -
+
+The plan's row of 532 hold cells "at output ports" holds the 535 cells on the macros' data pins:
+``tpf_c0``'s output pins are driven by the port buffers, which count as logic (the 512
+``dmd_rsp_data`` buffers take 0.248 mW), and only 10 delay cells stand at output ports. No
+saving is counted on hold cells. An ungated flop costs 1.19 uW whether or not it changes, a
+gate held shut 0.57 uW, and a flop behind a shut gate 0.05 to 0.12 uW (the duplicate filter's
+CAM entries and the issue slots above slot 7, whose gates never open in the window).
+
+Register groups that hold their value, or are written one row at a time, on ungated branches or
+on a gate that is open in every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - mW
+     - Gate now
+     - Written when
+     - In the window
+   * - ``u_regs.desc_base``, ``u_regs.desc_cfg``
+     - 720
+     - 0.820
+     - none
+     - APB write to a descriptor, reset
+     - never written
+   * - ``u_stream_pred.stream_epoch``
+     - 384
+     - 0.437
+     - none
+     - redirect of a stream
+     - no redirect, 0 toggles
+   * - ``u_stream_pred.entry_valid``
+     - 128
+     - 0.146
+     - none
+     - every Q3 cycle (sets one bit)
+     - every bit already set, 0 toggles
+   * - ``u_regs.cfg_rdata``
+     - 32
+     - 0.036
+     - none
+     - APB read
+     - never written
+   * - ``u_issue_queue.older``
+     - 496
+     - 0.568
+     - none
+     - allocation of either slot of the pair
+     - slots 8 to 31 never allocated
+   * - ``u_stage_tags.line_valid``
+     - 256
+     - 0.290
+     - none
+     - allocation clears, fill sets, one row
+     - two rows a cycle at most
+   * - ``u_dup_filter.round_robin``
+     - 128
+     - 0.138
+     - none
+     - allocation with eviction, one set
+     - one set a cycle at most
+   * - ``u_regs.counter``
+     - 320
+     - 0.371
+     - ``u_counter_gate``, open 100%
+     - any event
+     - upper 24 bits change on a carry out of the low byte
+
+The other large groups are already gated with an enable equal to their write condition
+(``u_fill`` entries at 7.3%, ``dmd_rsp_data`` and the bank read data at 56.3%, the fill port at
+43.8%), and the predictor's and intake's stage gates are open in every cycle because the
+workload sends a quad in every cycle. None of these enables is wider than its writes.
+
+The synchronizer flops (``u_core_reset_sync``, ``u_apb_reset_sync``, ``u_regs.u_req_sync``,
+``u_apb_bridge.u_ack_sync``, ``u_apb_bridge.u_alive_sync``) and the 51 spare flops are never
+gated. A synchronizer must sample its input in every cycle (a ``cfg_req`` synchronizer behind a
+core-side enable never sees the request rise, and the APB access never completes), and a spare
+flop must keep a free clock for the metal fix that uses it. The 84 ``apb_pclk`` flops take
+0.011 mW together and stay as they are.
+
+Levers
+------
+
+Each saving is the group's present power less what it costs behind its new gate: a flop behind a
+gate costs 0.1 uW plus 1.1 uW for each cycle in which its gate is open, and each new gate
+0.6 to 2.2 uW. The duties come from the write conditions and the enables' activity in the
+window (slot allocations: 6.5% for each of slots 0 to 5, 3.3% for slots 6 and 7, none above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Now (mW)
+     - Saving expected (mW)
+     - Judged at
+   * - Gates on the groups that hold through the window: one for the descriptors, one for the
+       epochs, one for the entry valid flops (open only for an entry not yet valid), one for the
+       APB read data
+     - 1.439
+     - 1.36
+     - tree stage, own estimate
+   * - Gates by rows: the age matrix's pairs of two upper slots (276 flops, one gate, shut in the
+       window) and each lower slot's pairs with the upper slots (192 flops, 8 gates, 3 to 7%
+       open); line valid by 16 rows (16 gates, about 5.5%); victim pointers by eight sets
+       (8 gates, about 5.5%)
+     - 0.996
+     - 0.81
+     - tree stage, own estimate
+   * - Counters: the upper 24 bits on a gate that opens on a carry out of the low byte, a clear
+       or reset (10 gates, under 1%)
+     - 0.371
+     - 0.24
+     - tree stage, own estimate
+   * - Clock buffers that stop below the new gates: about 2,100 of the 2,818 ungated flops move
+       behind gates, and the 100 ungated leaf buffers take 1.215 mW
+     - 1.215
+     - 0.3
+     - tree stage, own estimate
+   * - Downsizing after closure on paths with setup margin
+     - 3.618
+     - 0.15
+     - routed layout, sign-off's power
+   * - Sum
+     -
+     - 2.86
+     -
+
+The goal needs 2.03 mW, so the levers leave 0.8 mW of margin on their estimates. The 28 pairs of
+two lower slots in the age matrix are written in most cycles and stay on the free clock. The
+logic of the 47 new enables adds about 0.02 mW, which the estimates above already include in the
+gates' cost.
+
+Enables and gates
+-----------------
+
+Every new gate is a ``tpf_clock_gate`` with ``scan_en`` as its test enable, so that shift mode
+clocks every flop. Where the registers have a synchronous reset, the enable includes the
+synchronized reset, and the line valid gates also include ``inv_pulse``. Every enable comes from
+flops through at most a decoder and an OR (the counters' through an 8-bit adder), so it settles
+well before the gate's clock at any level of the tree. Each gate is placed by its registers; the
+clock-tree stage then reports enable slack at every gate, and an enable with less than 100 ps of
+slack keeps its gate at leaf level.
+
+Clock tree
+----------
+
+``tpf_c0``'s tree inserted no leaf pads: its tree stage read 286.0 ps at the gated leaves and
+278.4 ps at the ungated ones, inside the 20 ps margin. The same tree script runs for
+``tpf_e0``, with its balancing step for the ungated branches, and its leaf pads go in only if the
+tree-stage report shows the gated and ungated arrivals more than the margin apart. Insertion at
+most 350 ps and skew at most 80 ps stand (own clock report), and the first tree is judged
+against ``tpf_c0``'s at the same stage (337.2 ps estimated, 315.7 ps routed).
+
+Sizing after closure
+--------------------
+
+A scripted stage on the routed layout downsizes cells only on paths that keep at least 50 ps of
+setup slack at the slow corner (4.5% of the period, above the 33 ps uncertainty that the slack
+already includes), then times every mode and corner again with hold and slew, and repairs hold
+to the 10 ps margin on extracted wires.
+
+Function
+--------
+
+The locked bench runs unchanged. The acceptance is the equivalence of ``tpf_e0``'s RTL with
+revision B1's RTL, with the gated registers matched to the enabled ones: the netlist synthesized
+from this level's RTL is proved equal to revision B1's RTL by the equivalence checker. A patch
+that moves one descriptor write by a cycle must fail that proof.
