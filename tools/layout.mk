@@ -18,8 +18,9 @@ PIN_SOURCE ?=
 PIN_VALUES ?=
 PIN_OPTIONS ?=
 FINISH_FROM ?=
+ECO_FROM ?=
 export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_HOOKS PIN_SOURCE LEVEL_SETTINGS \
-  FINISH_FROM
+  FINISH_FROM ECO_FROM
 export FLOW_DIR = flow
 
 LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS) $(wildcard flow/levels/$(LEVEL)_*.tcl)
@@ -75,10 +76,15 @@ $(LAYOUT_BUILD)/route.odb: $(LAYOUT_BUILD)/cts.odb $(call src,flow/route.tcl flo
 	$(call layout_stage,route)
 	@grep -E '^global route|^worst slack|^tns|GRT-9038|violations are left' $(LAYOUT_BUILD)/route.log
 
-# A level that sets FINISH_FROM=eco repairs the last violations of the routed database in a stage of its own.
-$(LAYOUT_BUILD)/eco.odb: $(LAYOUT_BUILD)/route.odb $(call src,flow/route_eco.tcl flow/modes.tcl)
+# A level that sets FINISH_FROM=eco repairs the last violations of the routed database in a stage of its own. One
+# that also sets ECO_FROM=size downsizes the routed database first.
+$(LAYOUT_BUILD)/eco.odb: $(LAYOUT_BUILD)/$(or $(ECO_FROM),route).odb $(call src,flow/route_eco.tcl flow/modes.tcl)
 	$(call layout_stage,route_eco)
 	@grep -E '^eco' $(LAYOUT_BUILD)/route_eco.log
+
+$(LAYOUT_BUILD)/size.odb: $(LAYOUT_BUILD)/route.odb $(call src,flow/size_down.tcl flow/modes.tcl)
+	$(call layout_stage,size_down)
+	@grep -E '^size' $(LAYOUT_BUILD)/size_down.log
 
 $(LAYOUT_BUILD)/final.odb: $(LAYOUT_BUILD)/$(or $(FINISH_FROM),route).odb $(call src,flow/finish.tcl flow/modes.tcl)
 	$(call layout_stage,finish)
