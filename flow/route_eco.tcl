@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set build $::env(LAYOUT_BUILD)
-read_db $build/route.odb
+read_db $build/[expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne "" ? $::env(ECO_FROM) : "route"}].odb
 source $::env(FLOW_DIR)/modes.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

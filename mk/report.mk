@@ -71,3 +71,13 @@ class-paths: $(PATHS_RUN)/report.json $(call src,flow/class_paths.tcl)
 	  $(PATHS_TIMER) -no_splash -exit flow/class_paths.tcl > $(PATHS_BUILD)/classes.log 2>&1 \
 	  || { grep -v '^Warning' $(PATHS_BUILD)/classes.log | tail -20; exit 1; }
 	@grep -E ' ps ' $(PATHS_BUILD)/classes.log
+
+# FIRST TREE
+# The clock report on the tree stage's database, with wires estimated from the placement, at the slow corner in
+# functional mode. It reads the database as it stands and never rebuilds it.
+.PHONY: tree-stage-report
+tree-stage-report:
+	@test -s $(LAYOUT_BUILD)/cts.odb || { echo "FAIL tree-stage-report: no $(LAYOUT_BUILD)/cts.odb"; exit 1; }
+	@CLOCK_STAGE=cts CLOCK_CORNER=slow CLOCK_SDC=$(LAYOUT_SDC) $(LAYOUT_RUN) -log $(LAYOUT_BUILD)/clock_tree_stage.log \
+	  flow/clock_report.tcl > /dev/null || { tail -5 $(LAYOUT_BUILD)/clock_tree_stage.log; exit 1; }
+	@grep -E ' core_clk: |^FAIL|Error' $(LAYOUT_BUILD)/clock_tree_stage.log

@@ -13,7 +13,7 @@ E0_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 / 1
 E0_MAKE = $(MAKE) --no-print-directory LEVEL=tpf_e0 BUILD=$(E0_BUILD) BUILD_DIR=$(E0_BUILD) KIT_BUILD=$(KIT_BUILD) \
   SYNTH_DIR=$(E0_BUILD)/synth SYNTH_KIT=$(B0_KIT) SYNTH_RTL='$(E0_SRC)/rtl/*.sv' STAMP_FILES_rtl='$(E0_SRC)/rtl/*.sv' \
   LAYOUT_NETLIST=$(E0_BUILD)/synth/tpf.v LAYOUT_BUILD=$(E0_BUILD)/layout VIEWS_BUILD=$(E0_BUILD)/views \
-  PLATFORM_DIR=$(B0_KIT) PIN_SOURCE=$(LAYOUT_BUILD)/final.def PIN_VALUES=constraints/tpf_e0_values.sdc \
+  PLATFORM_DIR=$(B0_KIT) PIN_SOURCE=$(LAYOUT_BUILD)/final.def PIN_VALUES=constraints/tpf_e0_values.sdc FINISH_FROM=eco ECO_FROM=size \
   LAYOUT_SDC=constraints/tpf_e0_func.sdc LAYOUT_SHIFT_SDC=constraints/tpf_e0_shift.sdc \
   SIM_ROOT=$(abspath $(E0_SRC)) SIM_BUILD=$(abspath $(E0_BUILD))/sim SIM_PERIOD=$(E0_PERIOD_NS) \
   OWN_BUILD=$(E0_BUILD)/ownchecks CELL_MODELS=$(B0_KIT)/verilog/stdcell ECO_BUILD=$(E0_BUILD)/none \
@@ -73,3 +73,18 @@ e0-views-commit: e0-views
 # The level's bench, coverage and mutants, on its patched copy, as sign-off runs them.
 e0-bench-signoff: $(KIT_BUILD)/setRC.tcl e0-src
 	signoff run $(E0_SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-e0 -j $(THREADS)
+
+# EQUIVALENCE WITH REVISION B1
+# The level's RTL, synthesized in a folder of its own, against revision B1's RTL, so that a gated register is
+# matched to the enabled one it replaces. It reads the source copies as they stand, so that a fault planted in
+# the level's copy is what gets proved: make e0-src and b1-src first.
+E0_B1_DIR := $(E0_BUILD)/equiv-b1
+
+.PHONY: e0-equiv-b1
+e0-equiv-b1:
+	@test -d $(E0_SRC)/rtl -a -d $(B1_SRC)/rtl || { echo "FAIL e0-equiv-b1: no source copies, run make e0-src b1-src"; exit 1; }
+	@$(E0_MAKE) synth BUILD=$(E0_B1_DIR) SYNTH_DIR=$(E0_B1_DIR)/synth
+	@$(E0_MAKE) equiv-rtl BUILD=$(E0_B1_DIR) BUILD_DIR=$(E0_B1_DIR) SYNTH_DIR=$(E0_B1_DIR)/synth \
+	  SYNTH_RTL='$(B1_SRC)/rtl/*.sv' EQUIV_DIR=$(E0_B1_DIR)/proof EQUIV_NETLIST=$(E0_B1_DIR)/synth/tpf.v \
+	  > $(E0_B1_DIR)/proof.log 2>&1 || { tail -5 $(E0_B1_DIR)/proof.log; echo "FAIL e0-equiv-b1: see $(E0_B1_DIR)/proof.log"; exit 1; }
+	@echo "PASS e0-equiv-b1: tpf_e0's RTL equivalent to revision B1's RTL"

@@ -32,3 +32,6 @@ set spare_group_cells [list \
   ao22 AO22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf6 BUFx6f_ASAP7_75t_R dff $spare_flop]
 set spare_apb_pattern {u_apb_bridge*}
 set spare_apb_flops 3
+
+# SIZING AFTER CLOSURE
+set size_setup_margin 50.0   ;# ps of setup slack at the slow corner that downsizing leaves on every path
