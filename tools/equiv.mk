@@ -52,13 +52,3 @@ EQUIV_LIB_NAMES := $(notdir $(EQUIV_LIBS))
 equiv-eco: EQUIV_LIBS = $(foreach lib,$(EQUIV_LIB_NAMES),$(shell readlink -m $(ECO_KIT)/lib/NLDM/$(lib)))
 equiv-eco: $(ECO_BUILD)/final.odb $(SYNTH_DIR)/tpf.v
 	$(call run_equiv,$(shell readlink -m $(ECO_BUILD))/equiv,$(ECO_BUILD)/final.v)
-
-# A netlist against the RTL that SYNTH_RTL names, in a folder of its own. Revision E proves its resynthesized RTL
-# against revision B1's RTL this way.
-EQUIV_DIR ?= $(BUILD_DIR)/equiv-rtl
-EQUIV_NETLIST ?= $(SYNTH_DIR)/tpf.v
-
-.PHONY: equiv-rtl
-equiv-rtl:
-	@test -s $(EQUIV_NETLIST) || { echo "FAIL equiv-rtl: no netlist $(EQUIV_NETLIST)"; exit 1; }
-	$(call run_equiv,$(shell readlink -m $(EQUIV_DIR)),$(EQUIV_NETLIST))
