@@ -57,10 +57,14 @@ $(E0_BUILD)/layout/place_equiv.txt: $(E0_BUILD)/layout/place.v
 	@echo "placed tpf_e0: $$(cut -c1-80 $@)"
 
 # OWN CHECKS
-E0_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final floorplan-rules spare-report
+E0_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells equiv-final floorplan-rules spare-report \
+  e0-equiv-units e0-lockstep
 
+# The proofs and the lockstep against revision B1 read its source copy from the top folder.
 e0-own-checks: $(E0_BUILD)/synth/tpf.v $(LAYOUT_BUILD)/final.odb
-	@$(E0_MAKE) own-checks OWN_CHECK_LIST="$(E0_OWN_CHECKS)" SCAN_NETLIST=$(E0_BUILD)/layout/final.v \
+	@$(MAKE) --no-print-directory b1-src
+	@$(E0_MAKE) own-checks B1_BUILD=$(B1_BUILD) LOCKSTEP_WORK=$(abspath $(E0_BUILD))/lockstep \
+	  OWN_CHECK_LIST="$(E0_OWN_CHECKS)" SCAN_NETLIST=$(E0_BUILD)/layout/final.v \
 	  SCAN_CHAINS=$(E0_BUILD)/layout/scan_chains.txt BANNED_NETLIST=$(E0_BUILD)/layout/final.v \
 	  SPARE_DEF=$(E0_BUILD)/layout/final.def SPARE_SETTINGS=flow/levels/tpf_e0.tcl
 
@@ -73,18 +77,3 @@ e0-views-commit: e0-views
 # The level's bench, coverage and mutants, on its patched copy, as sign-off runs them.
 e0-bench-signoff: $(KIT_BUILD)/setRC.tcl e0-src
 	signoff run $(E0_SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function-e0 -j $(THREADS)
-
-# EQUIVALENCE WITH REVISION B1
-# The level's RTL, synthesized in a folder of its own, against revision B1's RTL, so that a gated register is
-# matched to the enabled one it replaces. It reads the source copies as they stand, so that a fault planted in
-# the level's copy is what gets proved: make e0-src and b1-src first.
-E0_B1_DIR := $(E0_BUILD)/equiv-b1
-
-.PHONY: e0-equiv-b1
-e0-equiv-b1:
-	@test -d $(E0_SRC)/rtl -a -d $(B1_SRC)/rtl || { echo "FAIL e0-equiv-b1: no source copies, run make e0-src b1-src"; exit 1; }
-	@$(E0_MAKE) synth BUILD=$(E0_B1_DIR) SYNTH_DIR=$(E0_B1_DIR)/synth
-	@$(E0_MAKE) equiv-rtl BUILD=$(E0_B1_DIR) BUILD_DIR=$(E0_B1_DIR) SYNTH_DIR=$(E0_B1_DIR)/synth \
-	  SYNTH_RTL='$(B1_SRC)/rtl/*.sv' EQUIV_DIR=$(E0_B1_DIR)/proof EQUIV_NETLIST=$(E0_B1_DIR)/synth/tpf.v \
-	  > $(E0_B1_DIR)/proof.log 2>&1 || { tail -5 $(E0_B1_DIR)/proof.log; echo "FAIL e0-equiv-b1: see $(E0_B1_DIR)/proof.log"; exit 1; }
-	@echo "PASS e0-equiv-b1: tpf_e0's RTL equivalent to revision B1's RTL"
