@@ -150,6 +150,22 @@ proc behind_gate {net} {
   return 0
 }
 
+# The net at the top of a buffer chain, so that a macro never joins another clock's tree.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -162,7 +178,7 @@ foreach inst [$block getInsts] {
       incr registers
     }
   }
-  if {$registers && ![behind_gate $net]} {
+  if {$registers && ![behind_gate $net] && [[tree_root $net] getName] eq [$clock_net getName]} {
     lappend leaf_drivers $inst
   }
 }
