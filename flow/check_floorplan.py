@@ -7,7 +7,7 @@ import re
 import sys
 
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-TRANSPARENT = ("BUF", "HB", "INV")
+TRANSPARENT = ("BUF", "HB", "INV", "CKINV")
 
 
 def read_settings(path, settings=None):
@@ -349,7 +349,7 @@ def main():
                     ports.append(pin)
                 elif master(inst).startswith("SDF") and pin == "SI":
                     flops.append(inst)
-                elif master(inst).startswith(TRANSPARENT[:3]) and pin == "A":
+                elif master(inst).startswith(TRANSPARENT) and pin == "A":
                     todo.append(pin_net.get((inst, "Y")))
         return flops, ports
 
