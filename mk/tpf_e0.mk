@@ -63,7 +63,7 @@ E0_OWN_CHECKS ?= scan-sim slvt-share xcheck-netlist clock-report banned-cells eq
 # The proofs and the lockstep against revision B1 read its source copy from the top folder.
 e0-own-checks: $(E0_BUILD)/synth/tpf.v $(LAYOUT_BUILD)/final.odb
 	@$(MAKE) --no-print-directory b1-src
-	@$(E0_MAKE) own-checks B1_BUILD=$(B1_BUILD) LOCKSTEP_WORK=$(abspath $(E0_BUILD))/lockstep \
+	@$(E0_MAKE) own-checks B1_BUILD=$(B1_BUILD) E0_UNIT_SRC=$(E0_SRC) E0_UNIT_DIR=$(E0_BUILD)/equiv-units LOCKSTEP_WORK=$(abspath $(E0_BUILD))/lockstep \
 	  OWN_CHECK_LIST="$(E0_OWN_CHECKS)" SCAN_NETLIST=$(E0_BUILD)/layout/final.v \
 	  SCAN_CHAINS=$(E0_BUILD)/layout/scan_chains.txt BANNED_NETLIST=$(E0_BUILD)/layout/final.v \
 	  SPARE_DEF=$(E0_BUILD)/layout/final.def SPARE_SETTINGS=flow/levels/tpf_e0.tcl

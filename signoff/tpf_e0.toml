@@ -226,6 +226,14 @@ command = "make floorplan-rules LEVEL=tpf_e0 LAYOUT_BUILD=build/e0/layout"
 says = "outside its span"
 needs = ["build/e0/layout/place.def", "build/e0/layout/scan_chains.txt"]
 
+# The unit proofs against revision B1, given one descriptor write a cycle late in the level's source copy.
+[[fault]]
+name = "descriptor_write_late"
+build = "python3 tests/faults/late_desc_write.py build/e0/src build/e0/src"
+command = "make e0-equiv-units"
+says = "NOT-EQUIVALENT"
+needs = ["build/e0/src/rtl/*", "build/b1/src/rtl/*", "build/kit/*"]
+
 # HAND-OFF VIEWS
 # make e0-views-commit copies these from the views just built.
 [[rebuilt]]

@@ -24,9 +24,11 @@ EDITS = [
      "= desc_write_late && desc_area && (desc_index == 4'(index))", 2),
 ]
 
-if output.exists():
-    shutil.rmtree(output)
-shutil.copytree(source, output)
+# The same folder twice edits the copy in place.
+if output.resolve() != source.resolve():
+    if output.exists():
+        shutil.rmtree(output)
+    shutil.copytree(source, output)
 path = output / "rtl" / "tpf_regs.sv"
 text = path.read_text()
 for old, new, count in EDITS:
