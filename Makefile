@@ -24,7 +24,7 @@ bench-signoff:
 # folder. tpf is judged on its placed DEF. CI places no other level, so each of those is judged on the netlist under
 # [files] synth in its configuration, signoff/tpf_LEVEL.toml, which its target LEVEL-synth builds. Every level runs,
 # and any one failing fails the target.
-EARLY_LEVELS ?= tpf eco 1ghz b0 b1 c0 d0
+EARLY_LEVELS ?= tpf eco 1ghz b0 b1 c0 d0 e0
 
 early:
 	@status=0; \

@@ -1,8 +1,8 @@
-# Landing checks. The revised kit is derived first; then the function checks of the four benches run side by side,
+# Landing checks. The revised kit is derived first; then the function checks of the five benches run side by side,
 # four threads each, and the other steps one after another. Each step logs to build/ci/.
 
-CI_PARALLEL ?= function function-1ghz function-b1 function-d0
-CI_STEPS ?= kit place equiv early floorplan
+CI_PARALLEL ?= function function-1ghz function-b1 function-d0 function-e0
+CI_STEPS ?= kit place equiv e0-against-b1 early floorplan
 CI_PARALLEL_THREADS ?= 4
 
 ci:
@@ -39,8 +39,13 @@ ci-function: bench-signoff
 ci-function-1ghz: 1ghz-bench-signoff
 ci-function-b1: b1-bench-signoff
 ci-function-d0: d0-bench-signoff
+ci-function-e0: e0-bench-signoff
 ci-kit: kit-compare-test
 ci-place: place
 ci-equiv: equiv-place
+ci-e0-against-b1:
+	@$(MAKE) --no-print-directory e0-src b1-src
+	@$(MAKE) --no-print-directory e0-equiv-units
+	@$(MAKE) --no-print-directory e0-lockstep
 ci-early: early
 ci-floorplan: check-floorplan
