@@ -55,18 +55,20 @@ early-%: %-synth
 	$(call early_run,$*,signoff/tpf_$*.toml,$(call synth_netlist,signoff/tpf_$*.toml))
 
 # The sign-off command and our own checks run on the frozen block, on its kit-update ECO, on the 1 GHz speed grade,
-# on revision B's base layers and metal fix, on revision C and on revision D. Every step runs, and any one failing
-# fails the target. SIGNOFF_FLAGS=--release applies the release bars; G1_, B0_, B1_, C0_ and D0_SIGNOFF_FLAGS give a level its own.
+# on revision B's base layers and metal fix, and on revisions C, D and E. Every step runs, and any one failing fails
+# the target. SIGNOFF_FLAGS=--release applies the release bars; G1_, B0_, B1_, C0_, D0_ and E0_SIGNOFF_FLAGS give a
+# level its own.
 SIGNOFF_FLAGS ?=
 G1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 C0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 D0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+E0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_CFG := signoff/tpf_eco.toml
 
 signoff: finish views eco eco-views 1ghz-finish 1ghz-views b0-finish b0-views b1-eco b1-views c0-finish c0-views \
-         d0-finish d0-views
+         d0-finish d0-views e0-finish e0-views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(BUILD)/layout/final.v || status=1; \
@@ -87,6 +89,8 @@ signoff: finish views eco eco-views 1ghz-finish 1ghz-views b0-finish b0-views b1
 	$(MAKE) --no-print-directory c0-own-checks || status=1; \
 	signoff run $(D0_SIGNOFF_CFG) $(D0_SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory d0-own-checks || status=1; \
+	signoff run $(E0_SIGNOFF_CFG) $(E0_SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory e0-own-checks || status=1; \
 	exit $$status
 
 clean:
