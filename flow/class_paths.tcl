@@ -48,6 +48,10 @@ if {[info exists ::env(PATHS_CLASSES)] && $::env(PATHS_CLASSES) ne ""} {
 set table [open $::env(PATHS_TABLE) w]
 foreach {name pattern} $classes {
   set ends [get_pins -quiet $pattern/D]
+  # A class of clock gates ends at their enables.
+  if {![llength $ends]} {
+    set ends [get_pins -quiet $pattern/ENA]
+  }
   if {[llength $ends] == 0} {
     error "no endpoint for $name ($pattern)"
   }
