@@ -217,6 +217,43 @@ tpf_d0,setup_slack_ns,0.104453
 tpf_d0,synth_cells,44164
 tpf_d0,timed_endpoints,52150
 tpf_d0,wire_length_um,539187
+tpf_e0,bench_allocations_per_cycle,0.438
+tpf_e0,bench_apb_access_pclk_cycles,6
+tpf_e0,bench_bank_bytes_per_cycle,63.97
+tpf_e0,bench_burst_allocations,16
+tpf_e0,bench_burst_allocations_per_cycle,0.517
+tpf_e0,bench_burst_ready_low_cycles,21
+tpf_e0,bench_cycles,7031
+tpf_e0,bench_demand_responses,1717
+tpf_e0,bench_demands_per_cycle,0.562
+tpf_e0,bench_dr2_candidates_per_allocation,5.4
+tpf_e0,bench_dr2_steady_allocations,80
+tpf_e0,bench_fill_burst_fills_per_cycle,1
+tpf_e0,bench_fills_per_cycle,0.437
+tpf_e0,bench_hit_latency_max,5
+tpf_e0,bench_hits_per_cycle,0.562
+tpf_e0,bench_l2_issues_per_cycle,0.438
+tpf_e0,bench_predictions_per_cycle,1.35
+tpf_e0,bench_quads_per_cycle,1
+tpf_e0,bench_queue_full_blocks,72
+tpf_e0,bench_starved_fill_credit_cycles,16
+tpf_e0,bench_starved_fill_cycles,8
+tpf_e0,bench_window_end_ns,4021.6
+tpf_e0,bench_window_start_ns,1798.2
+tpf_e0,cell_area_um2,8192.22
+tpf_e0,core_area_um2,20995.2
+tpf_e0,die_area_um2,21629.7
+tpf_e0,excepted_endpoints,4528
+tpf_e0,exceptions,16
+tpf_e0,hold_slack_ns,0.010257
+tpf_e0,max_delays_ns,11.1111
+tpf_e0,period_ns,1.1111
+tpf_e0,power_mw,74.8207
+tpf_e0,setup_slack_ns,0.036188
+tpf_e0,stdcell_power_mw,12.1006
+tpf_e0,synth_cells,41457
+tpf_e0,timed_endpoints,48776
+tpf_e0,wire_length_um,382237
 tpf_eco,bench_allocations_per_cycle,0.438
 tpf_eco,bench_apb_access_pclk_cycles,6
 tpf_eco,bench_bank_bytes_per_cycle,63.97
