@@ -8,6 +8,7 @@
 E0_UNITS ?= tpf_regs tpf_stream_pred tpf_dup_filter tpf_stage_tags tpf_issue_queue
 E0_UNIT_SRC ?= $(E0_SRC)
 E0_UNIT_DIR ?= $(E0_BUILD)/equiv-units
+E0_UNIT_THREADS ?= 4
 
 unit_libraries = $(foreach lib,$(EQUIV_LIBS),$(shell readlink -m $(lib)))
 
@@ -39,7 +40,8 @@ e0-equiv-units:
 	  golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$dir/in/findings.txt && golden_x=dont_care; \
 	  constants="{}"; grep -q '^ *input test_en;' $$dir/in/ref.v && constants="{test_en: 0}"; \
 	  sed -e "s|@TOP@|$$unit|g" -e "s|@LIBERTY@|$(equiv_liberty)|" -e "s|@GOLDEN_X@|$$golden_x|" \
-	    -e "s|^constants: .*|constants: $$constants|" tools/equiv_unit.yaml.in > $$dir/job.yaml; \
+	    -e "s|^constants: .*|constants: $$constants|" \
+	    -e "s|^threads: .*|threads: $(E0_UNIT_THREADS)|" tools/equiv_unit.yaml.in > $$dir/job.yaml; \
 	  start=$$(date +%s); (cd $$dir && eqcheck --config job.yaml > run.log 2>&1); result=$$?; \
 	  verdict=$$(grep -o 'Verdict: [A-Z-]*' $$dir/run.log | tail -1); \
 	  if [ $$result -eq 0 ]; then echo "unit $$unit: $$verdict, $$(( $$(date +%s) - start )) s"; \
