@@ -519,3 +519,85 @@ listed.
      - minor
      - 11,372 plus 550 flops in 32 chains is about 372 a chain, under the 600 limit.
      - scan stitch of run d0-1 (379 or 380 flops a core chain) and the own scan-shift check
+
+Revision E review
+=================
+
+The plan for revision E (level ``tpf_e0``) was reviewed once before its work began, by reading
+and recomputing only. The findings below were settled in the work order and are covered as
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RE-1
+     - The locked bench alone cannot show cycle-for-cycle function: it accepts predicted blocks
+       in any order and lets a quad in flight at a descriptor write take either descriptor, so
+       a descriptor write moved one edge later still passes.
+     - serious
+     - The acceptance is an equivalence with revision B1's RTL. A whole-design proof gave no
+       answer in 20 minutes, so each of the five changed units is proved against revision B1's
+       unit (registers free), the other units must be unchanged and the top may differ only by
+       the tag unit's test enable. Both RTLs also run on every bench run with every output port
+       compared at every edge.
+     - ``make e0-equiv-units`` (five units EQUIVALENT; NOT-EQUIVALENT with one descriptor write
+       a cycle late, sign-off fault ``descriptor_write_late``); ``make e0-lockstep`` (15 of 15
+       runs equal), which sees a late line-valid set but misses the late descriptor write
+   * - RE-2
+     - Without the leaf pads, skew would reach 75 to 85 ps and the ungated port registers would
+       leave their 55 ps window.
+     - serious
+     - The tree script keeps its balancing step; pads go in only when the tree stage shows the
+       gated and ungated leaves more than the margin apart. ``tpf_c0``'s tree had no pads.
+     - tree-stage clock report and own clock report at sign-off (run e0-1); sign-off's
+       port-register skew
+   * - RE-3
+     - The hold-cell lever counted the output-port hold cells, whose power is mostly the port
+       load.
+     - minor
+     - No saving is counted on hold cells; the split shows that the 535 cells the plan called
+       output-port cells sit on the macros' data pins.
+     - power split by class in run e0-1
+   * - RE-4
+     - The candidate rule admitted the synchronizer and spare flops; a gated ``cfg_req``
+       synchronizer never completes an APB access.
+     - serious
+     - Synchronizer and spare flops are never gated, by name, in the specification and the
+       patch.
+     - the locked bench's APB and reset tests; unit proofs against revision B1
+   * - RE-5
+     - The estimated 2 mW from clock enables did not follow from the split.
+     - minor
+     - The specification derives each lever's saving from the instance split and the
+       enables' duties (2.86 mW against the 2.03 mW to save).
+     - run e0-1's saving of each lever against its estimate
+   * - RE-6
+     - The instance split was tpf's, on the installed kit.
+     - minor
+     - The split is ``tpf_c0``'s own sign-off run on its release hashes.
+     - specification, section "Revision E"
+   * - RE-7
+     - Levers were to be judged before detailed routing, but the early sign-off has no power
+       check.
+     - minor
+     - One own estimate (typical corner, the workload window, RTL activity) on placed and
+       tree-stage databases of both levels; sizing and hold judged on routed layouts.
+     - ``make power-estimate`` figures in run e0-1
+   * - RE-8
+     - A gate near the root sees its clock 50 to 70 ps early, so its enable has less time.
+     - minor
+     - Gates are placed by their registers; each enable is read at the tree stage and at
+       sign-off.
+     - sign-off's gating checks; paths by class with the new enables (run e0-1)
+   * - RE-9
+     - An extra bench counts for coverage and mutants but not at a release.
+     - minor
+     - New enables are written so that the locked bench or a proof answers their mutants; no
+       extra bench was needed.
+     - sign-off's mutant check (run e0-1)

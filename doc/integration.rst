@@ -509,6 +509,48 @@ Liberty views. The spares stand in 88 groups on an 11 x 8 grid over the core (pi
 run d0-1). No register or clock gate stands farther than 330 um (Manhattan) from the clock
 pin; the north-east corner of the core has no rows.
 
+Revision E
+==========
+
+``tpf_e0`` is a drop-in for ``tpf_c0``: revision B1's function cycle for cycle at every port,
+with more registers clock gated, on new base masks at 900 MHz on the revised kit (run e0-1). The
+texture processor's floorplan, wiring and constraints for ``tpf_c0`` serve it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``tpf_c0``
+     - ``tpf_e0``
+   * - Die, core, SRAMs and macro places
+     - 164.160 x 131.760 um (21,630 um2), core 162.000 x 129.600 um, 13 SRAMs
+     - the same
+   * - Ports, pin coordinates, layers and order
+     - as in the section above
+     - the same (sign-off ``frozen`` against ``tpf_c0``'s final DEF with ``ports``, ``pins``,
+       ``pin_order`` and ``outline``); the LEF's 1,448 pin sections are equal to ``tpf_c0``'s
+   * - Port budgets, clocks, modes, registers
+     - revision B1's
+     - the same
+   * - Standard-cell power at the workload (typical corner)
+     - 15.53 mW (run c0-1)
+     - 12.10 mW (run e0-1), 22% less
+   * - Macro power and total at the workload
+     - 62.73 mW, 78.26 mW
+     - 62.72 mW, 74.82 mW
+   * - ``core_clk`` insertion, slow, typical and fast
+     - 315.7, 233.7 and 188.6 ps
+     - 327.3, 239.0 and 189.4 ps
+   * - Spares
+     - 628 cells in 48 groups, reach 15.6 um
+     - the same plan, 628 cells in 48 groups, reach 15.6 um
+
+The ``core_clk`` tree is about 12 ps later than ``tpf_c0``'s at the slow corner, because 47 more
+gates stand in it: a texture processor that balances its tree to this block allows for that, or
+takes the figures of the Liberty views. Every new gate is opened by ``scan_en``, so shift mode
+clocks every flop as before.
+
 Estimates
 =========
 
