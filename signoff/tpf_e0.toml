@@ -126,6 +126,19 @@ what = "unread_input"
 names = ["quad_data[0]", "quad_data[1]", "quad_data[2]", "quad_data[3]", "quad_data[4]", "quad_data[5]", "quad_data[6]", "quad_data[7]", "quad_data[20]", "quad_data[21]", "quad_data[22]", "quad_data[23]", "quad_data[24]", "quad_data[25]", "quad_data[26]", "quad_data[27]", "quad_data[28]", "quad_data[29]", "quad_data[48]", "quad_data[49]", "quad_data[50]", "quad_data[51]", "quad_data[52]", "quad_data[53]", "quad_data[54]", "quad_data[55]", "quad_data[56]", "quad_data[57]", "quad_data[148]", "quad_data[149]", "quad_data[150]", "quad_data[151]"]
 reason = "quad fields that the prefetcher does not use: the sequence number, the texel fractions and the texel bits below one block of U and V, and the LOD fraction"
 
+# EXTRA BENCH
+# Directed runs for five mutants of the new enables that the locked bench never reaches: a counter cleared above
+# its low byte, an invalidate of line valid rows 240 to 255, and slot 0's age against an upper slot. The epoch run
+# checks the redirect behaviour after a reset from a random start.
+[[extra_bench]]
+top = "tpf_e0_extra_tb"
+files = ["build/e0/src/tb/cells/AO22x1_ASAP7_75t_L.v", "build/e0/src/tb/cells/ICGx1_ASAP7_75t_L.v",
+         "build/e0/src/tb/macros/fakeram_256x128.v", "build/e0/src/tb/macros/fakeram7_64x28.v",
+         "build/e0/src/tb/macros/fakeregfile_128x64.v", "build/e0/src/tb/tpf_tb_pkg.sv",
+         "tests/extra/tpf_e0_extra_tb.sv"]
+plusargs = ["+test=counter_clear", "+test=line_invalidate", "+test=age_order",
+            "+test=epoch_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+41"]
+
 # POWER
 [power]
 workload = "test=workload"

@@ -88,14 +88,15 @@ def build_mutants():
 
 
 # RUN LIST
-# A run is numbered by its place in the level's list, as the bench's logs are.
-def parse_runs(text):
+# A run is numbered by its place in the level's list, as the bench's logs are. The extra bench's runs follow the
+# locked bench's, numbered on, and keep their own simulator command and file list.
+def parse_runs(text, first=1, bench="locked"):
     runs = []
-    for number, arguments in enumerate((entry.split() for entry in text.split(";") if entry.split()), 1):
+    for number, arguments in enumerate((entry.split() for entry in text.split(";") if entry.split()), first):
         tests = [argument[len("+test="):] for argument in arguments if argument.startswith("+test=")]
         if len(tests) != 1:
             sys.exit(f"FAIL e0-enable-mutants: run {number} has no single +test= ({' '.join(arguments)})")
-        runs.append((number, tests[0], arguments))
+        runs.append((number, tests[0], arguments, bench))
     return runs
 
 
@@ -116,9 +117,18 @@ def bench_files(root):
     return files
 
 
+# A relative file of the extra bench is taken from the copy, so that it sees the copy's bench package.
+def extra_bench_files(root, extra):
+    files = sorted((root / "rtl").glob("*.sv"))
+    files += sorted((root / "tb" / "macros").glob("*.v"))
+    files += sorted((root / "tb" / "cells").glob("*.v"))
+    files += [Path(name) if Path(name).is_absolute() else root / name for name in extra]
+    return files
+
+
 # COPY AND MUTATE
 # The text must occur exactly once in the copy's file, or the mutant is an error and the check stops.
-def prepare(source, folder, mutant):
+def prepare(source, folder, mutant, extra):
     if folder.exists():
         shutil.rmtree(folder)
     shutil.copytree(source, folder)
@@ -135,6 +145,11 @@ def prepare(source, folder, mutant):
     if missing:
         return f"missing {', '.join(missing)}"
     (folder / "files.f").write_text("".join(f"{path.resolve()}\n" for path in bench_files(folder)))
+    if extra:
+        missing = [str(path) for path in extra_bench_files(folder, extra) if not path.is_file()]
+        if missing:
+            return f"missing {', '.join(missing)}"
+        (folder / "extra.f").write_text("".join(f"{path.resolve()}\n" for path in extra_bench_files(folder, extra)))
     return None
 
 
@@ -156,16 +171,17 @@ def execute(command, folder, log, timeout):
 
 # ONE BENCH RUN
 # A run that never printed the bench's RUN line did not start, which is an error and never a kill.
-def simulate(template, folder, run, options, timeout):
-    number, _, arguments = run
+def simulate(templates, folder, run, options, timeout):
+    number, _, arguments, bench = run
+    listing = {"locked": "files.f", "extra": "extra.f"}[bench]
     command = []
-    for token in shlex.split(template):
+    for token in shlex.split(templates[bench]):
         if token == "{arguments}":
             command += arguments
         elif token == "{start}":
             command += options
         else:
-            command.append(token.replace("{files}", str((folder / "files.f").resolve())))
+            command.append(token.replace("{files}", str((folder / listing).resolve())))
     log = folder / f"run{number}.log"
     status = execute(command, folder, log, timeout)
     lines = log.read_text(errors="replace").splitlines()
@@ -222,6 +238,10 @@ def main():
     parser.add_argument("--timeout", type=float, default=300)
     parser.add_argument("--proof-timeout", type=float, default=900)
     parser.add_argument("--only", help="mutant names to run, separated by commas")
+    parser.add_argument("--extra-runs", default="", help="the extra bench's runs, separated by semicolons")
+    parser.add_argument("--extra-simulate", help="command of the extra bench, with {files}, {start} and {arguments}")
+    parser.add_argument("--extra-files", nargs="+", default=[], metavar="FILE",
+                        help="the extra bench's files after the RTL and models, relative ones from the copy")
     parser.add_argument("--mutant", nargs=5, action="append", metavar=("NAME", "KIND", "FILE", "OLD", "NEW"),
                         help="run this mutant instead of the list")
     options = parser.parse_args()
@@ -229,6 +249,11 @@ def main():
     runs = parse_runs(options.runs)
     if not runs:
         sys.exit("FAIL e0-enable-mutants: no runs")
+    extra = parse_runs(options.extra_runs, len(runs) + 1, "extra")
+    if extra and not (options.extra_simulate and options.extra_files):
+        sys.exit("FAIL e0-enable-mutants: extra runs need --extra-simulate and --extra-files")
+    runs += extra
+    templates = {"locked": options.simulate, "extra": options.extra_simulate}
     mutants = [Mutant(*fields) for fields in options.mutant] if options.mutant else build_mutants()
     if options.only:
         wanted = [name.strip() for name in options.only.split(",") if name.strip()]
@@ -249,7 +274,7 @@ def main():
     problems = []
     for mutant in [None] + mutants:
         name = REFERENCE if mutant is None else mutant.name
-        problem = prepare(options.source, options.work / name, mutant)
+        problem = prepare(options.source, options.work / name, mutant, options.extra_files if extra else [])
         if problem:
             problems.append(f"{name}: {problem}")
     if problems:
@@ -263,7 +288,7 @@ def main():
     units = sorted({mutant.unit for mutant in mutants})
     patterns = (options.proved, options.differs)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        simulations = {(name, run[0]): pool.submit(simulate, options.simulate, options.work / name, run,
+        simulations = {(name, run[0]): pool.submit(simulate, templates, options.work / name, run,
                                                   start_options(options.start, run[2]), options.timeout)
                        for name in names for run in runs}
         proofs = {(REFERENCE, unit): pool.submit(prove, options.prove, patterns, options.work / REFERENCE, unit,
@@ -277,7 +302,7 @@ def main():
 
     # REFERENCE
     status = 0
-    for number, test, _ in runs:
+    for number, test, _, _ in runs:
         verdict, detail = simulated[(REFERENCE, number)]
         if verdict != "passed":
             status = 1
@@ -292,7 +317,7 @@ def main():
     rows = []
     failed = []
     for mutant in mutants:
-        outcome = [(number, test) + simulated[(mutant.name, number)] for number, test, _ in runs]
+        outcome = [(number, test) + simulated[(mutant.name, number)] for number, test, _, _ in runs]
         proof, proof_detail = proved[(mutant.name, mutant.unit)]
         not_run = [f"run {number} {detail}" for number, _, verdict, detail in outcome if verdict == "not run"]
         killers = [f"{number} ({test})" for number, test, verdict, _ in outcome if verdict == "failed"]
