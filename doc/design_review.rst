@@ -598,6 +598,8 @@ listed.
    * - RE-9
      - An extra bench counts for coverage and mutants but not at a release.
      - minor
-     - New enables are written so that the locked bench or a proof answers their mutants; no
-       extra bench was needed.
-     - sign-off's mutant check (run e0-1)
+     - New enables are written so that the locked bench or a proof answers their mutants. Our
+       own mutant check found six survivors of the locked bench; an extra bench kills five, and
+       the sixth (the epoch gate without its reset) is listed, since no port can show it.
+     - sign-off's mutant check; ``make e0-enable-mutants`` with the extra bench of
+       ``tests/extra`` (run e0-1)

@@ -263,10 +263,19 @@ Standard cells, macros, total              15.53, 62.73, 78.26   12.10, 62.72, 7
 The hold-cell count of ``tpf_e0`` holds 653 cells at output ports, most of them port buffers that sizing made
 HB1 cells (10 at ``tpf_c0``).
 
+After this run an extra bench (``tests/extra/tpf_e0_extra_tb.sv``, ``make e0-extra-bench``, sign-off's
+``extra_bench`` of ``tpf_e0`` from commit 1098ad0) was written for the survivors: a counter cleared above 255, an
+invalidate of sets 60 to 63, the issue order across slot 0 and the upper slots, and redirects after a reset from
+a random start. All four runs pass on the level's RTL. With its runs added, the enable mutant check kills five of
+the six survivors (193 s for those six); the epoch gate without its reset term survives. An epoch is only
+compared with a copy of the same register, and nothing in flight outlives a reset, so its start value cannot
+reach a port; that is reasoned, not proved at the top level, and the check still lists it.
+
 Not checked
 -----------
 
-- The extra bench for the six enable survivors was not part of this run.
+- The extra bench came after the sign-off run of this record; sign-off's function checks of ``tpf_e0`` ran with
+  it in the working checkout (``make e0-bench-signoff``).
 - The own estimate's logic figure is not calibrated to sign-off's; only differences between levels at one stage
   were read from it.
 - The picture ``e0-final.png`` is drawn by ``make e0-picture`` from the final DEF of this run, at the scale of
