@@ -318,8 +318,9 @@ the Guillemot-TPF specification, sections Quad and prediction path and Tiled add
 Demand port
 ===========
 
-A lookup names a block by its block address. ``quad_ready`` and ``dmd_req_ready`` rise within
-four core cycles after ``core_rst_n`` rises, and a valid offered earlier waits for them.
+A lookup names a block by its block address. After ``core_rst_n`` rises, ``quad_ready`` and
+``dmd_req_ready`` rise at the edge given in section Resets, and a valid offered earlier waits
+for them.
 
 - A lookup accepted at edge ``n`` gets its response from edge ``n + 5``. ``dmd_rsp_valid`` is
   high for that one cycle, and the receiver samples the response at edge ``n + 6``. Responses
@@ -380,7 +381,7 @@ Fills and credits
 -----------------
 
 - L2 returns one fill for each request that it has taken, with ``l2_fill_id`` set to the slot
-  number of the request, in any order and after any delay.
+  number of the request, in any order, one cycle or more after L2 takes the request.
 - L2 sends a fill only while it holds a credit, and each fill uses one. Each cycle in which
   ``l2_fill_credit`` is high returns one credit. L2 holds 6 credits after reset, and its count
   stays between 0 and 6.
@@ -508,8 +509,9 @@ Resets
 ======
 
 Both resets are active low and may be asserted at any time, independent of the clocks. Both
-clocks must run while either reset is low. No port accepts or offers a transfer while the
-logic behind it is in reset, from the instant the reset falls.
+clocks must run while either reset is low. ``apb_pclk`` may stop between APB accesses while both
+resets are high. No port accepts or offers a transfer while the logic behind it is in reset,
+from the instant the reset falls.
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +540,13 @@ logic behind it is in reset, from the instant the reset falls.
 
 The minimum lengths are derived in the Guillemot-TPF specification, section Resets.
 
-After ``core_rst_n`` rises, the ready outputs rise within four core cycles. After
-``apb_presetn`` rises, an access that starts in the first cycle waits with ``apb_pready`` low
-until the bridge has left reset (three ``apb_pclk`` cycles at most) and then completes normally
-when the core is out of reset.
+``quad_ready`` and ``dmd_req_ready`` are high from the fourth ``core_clk`` edge after
+``core_rst_n`` rises (the fifth when the rise meets the first edge), so a transfer can take place
+at that edge.
+
+An access that starts in the first cycle after ``apb_presetn`` rises waits with ``apb_pready``
+low until the bridge has left reset (three ``apb_pclk`` cycles at most). It then ends as section
+APB access and resets gives for the state of the core.
 
 APB access and resets
 ---------------------
@@ -574,7 +579,8 @@ APB access and resets
    * - ``apb_presetn`` falls during a read
      - ``apb_pready`` falls at once. The read has no effect.
    * - Access starts in the first cycle after ``apb_presetn`` rises
-     - Waits, then completes normally
+     - Waits until the bridge has left reset, then ends as the rows above give for the state
+       of the core
 
 Where requests meet
 ===================
@@ -634,7 +640,7 @@ edges ``n + 1`` and ``n + 2``, and its bank read is at edge ``n + 3``.
        ``STATUS.INV_BUSY`` is high until the last of them has been taken. Until then the block
        of such a request is not fetched again.
    * - Invalidate and the write of a fill at the same edge
-     - The invalidate wins. The block is not staged.
+     - The invalidate wins. The block is not staged. The fill is counted in CNT_FILLS.
    * - Invalidate and an allocation at the same edge
      - No allocation takes place.
    * - Write of a descriptor or of ``PF_EN`` and candidates in flight
@@ -660,8 +666,8 @@ Throughput
 The bank array does one 64-byte access per cycle, a fill write or a hit read. The workload run
 prints ``FIGURE bank_bytes_per_cycle`` over a sustained window in which lookups and fills keep
 the banks busy, and it must reach 60.8 (95% of 64 bytes per cycle). It also prints quads,
-predictions, allocations and L2 requests per cycle. Allocations run at one every two cycles at
-most.
+predictions, allocations and L2 requests per cycle. At most two allocations fall in any four
+consecutive cycles. Two can fall on consecutive edges, never two edges apart.
 
 Revision D
 ==========

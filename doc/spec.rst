@@ -244,9 +244,10 @@ Each of the 128 entries is one 64-bit word of the register file, least significa
 The register file powers up unknown. A valid flop for each entry, cleared by reset, qualifies
 each read, so an unwritten entry cannot reach the compare. A 3-bit epoch for each stream, also
 cleared by reset, marks the candidates of the current trend. Three bits are needed because a
-candidate can spend up to about 16 cycles between Q4 and F3, while a stream can be redirected
-every 5 quads. An epoch of 3 bits wraps only after 8 redirects, at least 36 cycles, so a
-candidate from an older trend can never find its epoch current again.
+candidate is allocated or dropped up to 18 core edges after the edge that accepted its quad
+(section Duplicate filter and allocation), while a stream can be redirected every 5 quads. An
+epoch of 3 bits wraps only after 8 redirects, at least 36 cycles, so a candidate from an older
+trend can never find its epoch current again.
 
 Match and update
 ----------------
@@ -341,7 +342,8 @@ Duplicate filter and allocation
      - Work
    * - F0
      - Each lane is compared with the 16 recent issues and with the lanes ahead of it.
-       Survivors enter the candidate FIFO and the recent-issue CAM at once.
+       Survivors enter the candidate FIFO in lane order, lane 0 first, and the recent-issue
+       CAM at once.
    * - F1
      - The head of the FIFO reads the four prefetch-copy tag macros at its set. F1 also
        compares its block with the one in F2 and drops an equal one. A block equal to the one
@@ -356,7 +358,11 @@ Duplicate filter and allocation
 Entering the CAM at F0, not at allocation, keeps a stream that advances one block every two
 quads from offering the same block four times to the one tag lookup per cycle. The CAM holds the
 16 most recent entries and replaces the oldest. A block that F3 drops leaves the CAM. A
-survivor that finds the FIFO full is dropped and does not enter it.
+survivor that finds the FIFO full is dropped and enters neither the FIFO nor the CAM.
+
+A candidate is allocated or dropped at most 18 core edges after the edge that accepted its quad.
+With the candidate FIFO empty this takes at most 11 edges, and the four-entry FIFO, which drains
+at least two entries in any four cycles, adds at most 7.
 
 Allocation
 ----------
@@ -568,9 +574,11 @@ settled at the port:
   read meets a tag write.
 - The banks give the demand read priority over the fill write.
 
-A write buffer entry made at an F3 edge drives ``dmd_req_ready`` low from the next edge, so no
-request is accepted at the edge after that, and D1 is free for the write at the third edge. With
-one allocation every two cycles at most two entries wait at once, so two entries suffice.
+A write buffer entry made at an F3 edge takes D1 in the next cycle when no lookup was accepted
+at that edge. Otherwise it drives ``dmd_req_ready`` low from the next edge, so no request is
+accepted at the edge after that, and D1 is free for the write at the third edge. At most two
+allocations fall in any four consecutive cycles (Guillemot-TPF interface, section Throughput), so
+at most two entries wait at once and two entries suffice.
 
 A line that D2 saw VALID cannot be rewritten before D3 reads it. Its new fill must first be
 allocated, sent, returned, written into the fill buffer and wait for its demand-copy tag write,
