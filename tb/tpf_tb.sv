@@ -1802,6 +1802,40 @@ module tpf_tb;
     apb_check(desc_base_register(9), 32'h0, '1, where);
   endtask
 
+  // An access to an address outside the register map ends with PSLVERR, also when core_rst_n cuts it.
+  task automatic unmapped_during_core_reset(bit write, int offset);
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    string       where;
+    realtime     access_end;
+    realtime     reset_fall;
+    where = $sformatf("core reset in cycle %0d of an APB %s of an unmapped address", offset,
+                      write ? "write" : "read");
+    $display("STEP %0t %s", $time, where);
+    fork
+      begin
+        apb_transfer(write, 12'h040, random_word(), data, error, completed);
+        access_end = $realtime;
+      end
+      begin
+        @(posedge apb_pclk);
+        #(real'(offset) * 10.0 + 9.9);
+        reset_fall = $realtime;
+        core_rst_n = 0;
+        #(RESET_NS);
+        core_rst_n = 1;
+      end
+    join
+    if (!completed || !error) begin
+      fail($sformatf("%s: completed %b pslverr %b", where, completed, error));
+    end
+    if (completed && access_end > reset_fall + 0.1 + 40.0 + 0.01) begin
+      fail($sformatf("%s: the access ended %.1f ns after core_rst_n fell", where, access_end - reset_fall));
+    end
+    repeat (4) @(posedge apb_pclk);
+  endtask
+
   task automatic run_reset_core();
     int duration;
     start_reset_traffic();
@@ -1822,6 +1856,10 @@ module tpf_tb;
       end
       reset_during_access(1, offset % 2, offset, 8 + (offset % 8));
       reset_during_access(1, 1 - (offset % 2), offset, 8 + ((offset + 5) % 8));
+    end
+    for (int offset = 0; offset <= duration + 2; offset++) begin
+      unmapped_during_core_reset(offset % 2, offset);
+      unmapped_during_core_reset(1 - (offset % 2), offset);
     end
     access_in_core_reset(1);
     access_in_core_reset(0);
