@@ -184,10 +184,9 @@ module tpf_regs (
     end
   end
 
+  // Like the read data, the error bit has no reset: the bridge may still sample it after a core reset has begun.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_err <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       cfg_err <= !addr_ok;
     end
   end
