@@ -567,7 +567,8 @@ APB access and resets
        after the reset.
    * - Access completes at the fall of ``core_rst_n``
      - May complete normally when the acknowledge of the core had already reached the bridge.
-       Its effect is then cleared by the reset.
+       Its effect is then cleared by the reset. An access to an address outside the register
+       map still ends with ``apb_pslverr`` high.
    * - Access starts in the first 4 ``apb_pclk`` cycles after ``core_rst_n`` rises
      - Ends with ``apb_pslverr`` high and no effect, or completes normally, depending on when
        the APB side sees the core leave reset. The order is free.

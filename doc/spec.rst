@@ -610,10 +610,12 @@ acknowledge level that ``tpf_regs`` returns through a synchronizer. The request 
 acknowledge is seen, and the next access waits for the acknowledge to fall. A four-phase
 handshake has no toggle to misread after a reset of one side.
 
-The payload registers of the bridge (address, write data, direction, and the read data that
-it holds) carry no reset and load only when the request or the acknowledge rises. A reset on
-one side therefore cannot change a payload that the other side is still sampling. The bridge
-also sees the state of the core domain through a synchronizer. An access that finds the core
+Every value that one side samples from the other carries no reset. The bridge's address,
+write data and direction load when an access starts, the read data and error bit of
+``tpf_regs`` load when the registers take the access, and the read data that the bridge holds
+loads when the acknowledge rises. A reset on one side therefore cannot change a value that the
+other side is still sampling. The acknowledge and the state of the core domain reach the bridge
+through synchronizers. An access that finds the core
 in reset ends with an error and has no effect.
 
 Resets
