@@ -23,7 +23,7 @@ export PLATFORM_DIR LAYOUT_BUILD VIEWS_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SH
   FINISH_FROM ECO_FROM
 export FLOW_DIR = flow
 
-LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS) $(wildcard flow/levels/$(LEVEL)_macros.tcl)
+LAYOUT_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/checks.tcl $(LEVEL_SETTINGS) $(wildcard flow/levels/$(LEVEL)_macros.tcl flow/levels/$(LEVEL)_pins.tcl)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # A stage fails on its own errors, and on any constraint that names nothing or does nothing.
