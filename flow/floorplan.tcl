@@ -256,15 +256,19 @@ proc port_names {patterns} {
 set west_split [expr {$die_height / 3.0}]
 set north_split [expr {$die_width / 2.0}]
 set clock_x [expr {$core_left + $clock_pin_offset}]
-set_io_pin_constraint -pin_names [port_names {dmd_req_*}] -region left:0-$west_split
-set_io_pin_constraint -pin_names [port_names {quad_*}] -region left:$west_split-$die_height
-set_io_pin_constraint -pin_names [port_names {dmd_rsp_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {l2_req_*}] -region top:0-$north_split
-set_io_pin_constraint -pin_names [port_names {l2_fill_*}] -region top:$north_split-$die_width
-set_io_pin_constraint -pin_names [port_names {core_rst_n}] -region bottom:0-[expr {$clock_x + 10}]
-set_io_pin_constraint -pin_names [port_names {apb_* scan_*}] -region bottom:[expr {$clock_x + 10}]-$die_width
-place_pin -pin_name core_clk -layer $pin_ver_layers -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+if {[info exists released_pins]} {
+  source $released_pins
+} else {
+  set_io_pin_constraint -pin_names [port_names {dmd_req_*}] -region left:0-$west_split
+  set_io_pin_constraint -pin_names [port_names {quad_*}] -region left:$west_split-$die_height
+  set_io_pin_constraint -pin_names [port_names {dmd_rsp_*}] -region right:*
+  set_io_pin_constraint -pin_names [port_names {l2_req_*}] -region top:0-$north_split
+  set_io_pin_constraint -pin_names [port_names {l2_fill_*}] -region top:$north_split-$die_width
+  set_io_pin_constraint -pin_names [port_names {core_rst_n}] -region bottom:0-[expr {$clock_x + 10}]
+  set_io_pin_constraint -pin_names [port_names {apb_* scan_*}] -region bottom:[expr {$clock_x + 10}]-$die_width
+  place_pin -pin_name core_clk -layer $pin_ver_layers -location [list $clock_x 0] -force_to_die_boundary
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
+}
 
 # SAVE
 write_db $build/floorplan.odb

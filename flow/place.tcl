@@ -29,6 +29,8 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # A level that takes the pins of another layout places each one exactly where that layout has it.
 if {[info exists ::env(PIN_SOURCE)] && $::env(PIN_SOURCE) ne ""} {
   source $build/pins.tcl
+} elseif {[info exists released_pins]} {
+  source $released_pins
 } else {
   place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
 }

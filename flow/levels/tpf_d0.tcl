@@ -13,8 +13,9 @@ set macro_plan flow/levels/tpf_d0_macros.tcl
 set dont_use_cells {DFFHQx4_* DFFLQ* SDF*_R DFF*_R ICG*_R}
 
 # FLOORPLAN
-# The core follows from the value set's outline; the floorplan script stops below any width budget.
-unset frozen_core
+# The outline was released with revision D, so the core keeps the value set's outline whatever the netlist's area;
+# the floorplan script stops below any width budget.
+set frozen_core $core_outline
 set core_utilization $start_utilization
 set east_strip $east_strip_budget
 set bank_channel [expr {$bank_channel_budget + 0.1}]   ;# the tags move sideways by up to one track for their pins
