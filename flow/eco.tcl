@@ -239,6 +239,62 @@ proc repair_round {} {
   return [list [llength $changed] $touched]
 }
 
+# ROUTER MARKERS
+# A swapped cell can abut a flop whose M2 pin then leaves no room for the end of the cell's wire, which the router
+# cannot mend (OAI31xp67 beside SDFHx1, both flipped). The cells of each marked net that touch the marked cell move
+# away by legalization with a site of padding, and the nets that they touch are routed again.
+proc marker_pairs {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pairs {}
+  foreach {all net inst} [regexp -all -inline -line {srcs: net:(\S+) inst:(\S+)} $text] {
+    dict set pairs [list [string map {\\ {}} $net] [string map {\\ {}} $inst]] 1
+  }
+  return [list [regexp -all -line {^violation type} $text] [dict keys $pairs]]
+}
+
+proc abutting {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {[$box_a xMin] <= [$box_b xMax] && [$box_b xMin] <= [$box_a xMax] &&
+        [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]}
+}
+
+proc clear_markers {report rounds} {
+  global route_iterations
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [marker_pairs $report] markers pairs
+    if {$markers == 0} {
+      return 0
+    }
+    set movable {}
+    foreach pair $pairs {
+      lassign $pair net_name inst_name
+      set inst [$block findInst $inst_name]
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        set cell [$iterm getInst]
+        if {$cell ne $inst && [abutting $cell $inst]} {
+          dict set movable [$cell getName] $cell
+        }
+      }
+    }
+    if {![dict size $movable]} {
+      break
+    }
+    set_placement_padding -instances [dict values $movable] -left 1 -right 1
+    global_route -start_incremental
+    set before [layout_state]
+    legalize_cells [dict values $movable]
+    set touched [unroute_touched $before]
+    global_route -end_incremental
+    note "marker round $round: $markers markers, [dict size $movable] cells moved, $touched nets to route again"
+    detailed_route -output_drc $report -droute_end_iter $route_iterations
+  }
+  lindex [marker_pairs $report] 0
+}
+
 # SUMMARY
 # Each stage writes its own part of the ECO summary, and make joins them in stage order.
 proc note {text} {

@@ -29,13 +29,20 @@ while 1 {
   detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $route_iterations
 }
 
+# MARKERS
+set markers [clear_markers $build/route_drc.rpt 3]
+note "route: $markers router markers left"
+if {$markers > 0} {
+  error "eco route: $markers router markers left"
+}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+note [format "route final: %d slew or capacitance faults, setup %.1f ps, hold %.1f ps" $faults [worst_slack -max] \
+  [worst_slack -min]]
+
 # CHECKS
 check_antennas
 global_connect
 check_supplies
-set report [open $build/route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
-note "route: $markers router markers left"
 
 write_db $build/route.odb
