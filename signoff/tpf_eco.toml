@@ -22,10 +22,13 @@ start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 except = [
   "g_lane[0].u_addr_gen.a1_mip_terms",
+  "g_lane[0].u_addr_gen.a1_single_tiles",
   "g_lane[0].u_addr_gen.a2_block_offset",
   "g_lane[1].u_addr_gen.a1_mip_terms",
+  "g_lane[1].u_addr_gen.a1_single_tiles",
   "g_lane[1].u_addr_gen.a2_block_offset",
   "g_lane[2].u_addr_gen.a1_mip_terms",
+  "g_lane[2].u_addr_gen.a1_single_tiles",
   "g_lane[2].u_addr_gen.a2_block_offset",
   "u_dup_filter.buffer_head",
   "u_dup_filter.buffer_head_valid",
@@ -261,8 +264,10 @@ except = [
   "u_issue_queue.slot_dtag_done",
   "u_issue_queue.slot_live",
   "u_issue_queue.slot_sent",
-  "u_quad_intake.q2_length_x",
-  "u_quad_intake.q2_length_y",
+  "u_quad_intake.q2_x_axis_step_x",
+  "u_quad_intake.q2_x_axis_step_y",
+  "u_quad_intake.q2_y_axis_step_x",
+  "u_quad_intake.q2_y_axis_step_y",
   "u_quad_intake.q3_step_x",
   "u_quad_intake.q3_step_y",
   "u_stage_tags.g_way[0].u_prefetch_tag.u_macro",
@@ -270,6 +275,7 @@ except = [
   "u_stage_tags.g_way[2].u_prefetch_tag.u_macro",
   "u_stage_tags.g_way[3].u_prefetch_tag.u_macro",
   "u_stage_tags.line_valid",
+  "u_stream_pred.q2_stored_valid",
 ]
 reason = "registers behind the 31 gates rebuilt from two allowed cells, whose function the revised kit has in no allowed drive"
 
