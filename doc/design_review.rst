@@ -220,8 +220,9 @@ tag RTL. They found the cases below. Each was checked against the RTL as built.
 Sign-off findings
 =================
 
-The crossing report of sign-off run signoff-2 found the case below after RTL freeze. It is the
-reason for the RTL change that fixes it.
+The cases below were found after RTL freeze, SO-1 by the crossing report of sign-off run
+signoff-2 and SO-2 by a case of the locked testbench's ``reset_core`` run. Each is the reason for
+the RTL change that fixes it.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,20 @@ reason for the RTL change that fixes it.
      - crossing check on the synthesized netlist in its floorplan: ``core_rst_n`` reaches only
        its two synchronizer flops and no crossing is unlisted. The previous RTL without the
        entry gives 2,209 unlisted crossings.
+   * - SO-2
+     - ``core_rst_n`` falls while the acknowledge of an access to an address outside the
+       register map crosses the bridge's synchronizer. The synchronous reset of the error bit
+       of ``tpf_regs`` clears it first, so the bridge loads ``apb_pslverr`` low and the access
+       ends OKAY. That 1-to-0 step is also unrelated to ``apb_pclk`` and can meet the
+       sampling edge of the ``apb_pslverr`` flop.
+     - serious
+     - The error bit has no reset and loads only when the registers take an access, as the
+       read data beside it does (DR-6). The other values that the bridge takes from the core
+       domain are that read data, which has no reset, and the acknowledge and the core's
+       state, which pass through synchronizers. The change is in the register unit that every
+       level carries, and each level was laid out again from it.
+     - reset_core (a read and a write of an unmapped address, ``core_rst_n`` falling in each
+       ``apb_pclk`` cycle). The RTL before the change fails it at falls in cycles 2 and 3.
 
 Speed grade review
 ==================
