@@ -10,15 +10,15 @@ Guillemot-TPF interface.
 Hand-off views
 ==============
 
-Six levels are delivered: the signed-off block (``tpf``, run signoff-6), its kit-update ECO on
-the revised kit (``tpf_eco``, run eco-1), the 1 GHz speed grade on the revised kit
-(``tpf_1ghz``, run 1ghz-1), and revision B: its base layers with spare cells (``tpf_b0``, run
-b0-1) and its metal-only fix (``tpf_b1``, run b1-1), and revision C in a smaller outline
-(``tpf_c0``, run c0-1). ``make signoff`` builds and checks all six from a clean checkout, and
-each set of views comes from its own target (``make b0-views`` and ``make b1-views`` for
-revision B, with LEF and Liberty committed in ``views/b0/`` and ``views/b1/`` and the SDC named
-``tpf_b0_func.sdc`` and ``tpf_b0_shift.sdc`` at both, and ``make c0-views`` for revision C,
-in ``views/c0/``).
+Eight levels are delivered, each from its layout of run err-1: the signed-off block (``tpf``),
+its kit-update ECO on the revised kit (``tpf_eco``), the 1 GHz speed grade on the revised kit
+(``tpf_1ghz``), revision B's base layers with spare cells (``tpf_b0``) and its metal-only fix
+(``tpf_b1``), revision C in a smaller outline (``tpf_c0``), revision D with a 32 KB staging
+buffer (``tpf_d0``) and revision E with more clock gates (``tpf_e0``). ``make signoff`` builds
+and checks all eight from a clean checkout. Each set of views comes from its own target (``make
+views``, ``make eco-views`` and ``make LEVEL-views`` for the others), with LEF and Liberty
+committed in ``views/`` and its folders. Both levels of revision B take the SDC named
+``tpf_b0_func.sdc`` and ``tpf_b0_shift.sdc``, and each later level has its own.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ The outline is a rectangle 1.25 times as wide as tall, fixed at RTL freeze with 
    * - Die width x height
      - 178.254 x 142.830 um (25,460 um2)
    * - Utilization
-     - 52.4% at the floorplan, 59.8% after routing (run signoff-6)
+     - 52.4% at the floorplan, 59.6% after routing (run err-1)
 
 The tile holds 13 macros: four ``fakeram_256x128`` data banks, eight ``fakeram7_64x28`` tag
 macros and one ``fakeregfile_128x64`` stream table. They lie inside the outline and need
@@ -114,7 +114,7 @@ Clocks
 - In shift mode both clocks run at 100 MHz.
 
 The top balances its clock to the tile's insertion delay. Our own clock report gives it from the
-clock pin to the register clock pins, at each corner (runs signoff-6 and eco-1):
+clock pin to the register clock pins, at each corner (run err-1):
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +126,29 @@ clock pin to the register clock pins, at each corner (runs signoff-6 and eco-1):
      - Fast
      - Skew, slow
    * - ``core_clk``, signed-off block
-     - 270 to 305 ps
-     - 197 to 223 ps
-     - 157 to 182 ps
-     - 35 ps
+     - 275 to 331 ps
+     - 202 to 239 ps
+     - 160 to 188 ps
+     - 57 ps
    * - ``core_clk``, ECO
-     - 280 to 315 ps
-     - 205 to 232 ps
-     - 162 to 188 ps
-     - 35 ps
-   * - ``apb_pclk``, both levels
-     - 85 to 89 ps
-     - 60 to 62 ps
-     - 46 to 48 ps
-     - 3 ps
+     - 286 to 345 ps
+     - 210 to 249 ps
+     - 166 to 195 ps
+     - 59 ps
+   * - ``apb_pclk``, signed-off block
+     - 87 to 89 ps
+     - 61 to 63 ps
+     - 47 to 49 ps
+     - 2 ps
+   * - ``apb_pclk``, ECO
+     - 90 to 92 ps
+     - 63 to 65 ps
+     - 48 to 50 ps
+     - 2 ps
 
 The ranges run from the earliest to the latest register clock pin. Sign-off's mean arrival of
-``core_clk`` on the signed-off block is 269 ps (slow), 202 ps (typical) and 164 ps (fast).
+``core_clk`` on the signed-off block is 272 ps (slow), 204 ps (typical) and 166 ps (fast) (run
+release-8, on the databases of run err-1).
 
 The port budgets count from the mean arrival of the clock at the registers of the tile, so the
 integrator times the ports against that arrival. Each port path is one register deep at its
@@ -189,9 +195,9 @@ Hold margin
 ===========
 
 Hold inside the tile is repaired to 10 ps of slack on the extracted wires of the routed
-layout, on top of the 8 ps hold uncertainty. At sign-off (run signoff-6) the least hold slack
-inside the tile is +10.8 ps at the fast corner and +30.4 ps at the slow corner, in both modes,
-and the ECO keeps +10.8 ps (run eco-1).
+layout, on top of the 8 ps hold uncertainty. At sign-off (run err-1) the least hold slack
+inside the tile is +12.4 ps at the fast corner and +31.4 ps at the slow corner, in both modes,
+and the ECO has +10.1 ps at the fast corner (run err-1).
 The worst paths run from one flop's output straight to the next flop's scan input, between two
 branches of the clock tree. Flat timing at the texture processor can therefore move clock
 arrivals inside the tile against each other by about 10 ps before a hold path inside the tile
@@ -251,11 +257,11 @@ Power
   whole height of the tile. M8 and M9 carry only power. The grid of the texture processor
   connects to the M9 pins from above.
 - The tile's own static drop, with its M9 pins as ideal sources, is 0.93% on VDD (6.5 mV) and
-  0.78% on VSS (5.5 mV) at both levels, worst at the tag macros. The drop of the grid above
-  adds to it, so the budget of the texture processor must leave room for it.
-- The workload power is 77.7 mW for the signed-off block and 78.1 mW for the ECO. The macros
-  draw 62.7 mW of it, their views' power at the workload plus the fixed powers of the
-  requirements.
+  0.78% on VSS (5.5 mV) at both levels, worst at the tag macros (run release-8). The drop of the grid above adds to it, so the budget of the texture
+  processor must leave room for it.
+- The workload power is 77.6 mW for the signed-off block and 78.0 mW for the ECO (run err-1).
+  The macros draw 62.7 mW and 62.8 mW of it, their views' power at the workload plus the fixed
+  powers of the requirements.
 
 Kit-update ECO
 ==============
@@ -263,13 +269,14 @@ Kit-update ECO
 The ECO keeps the ports, pins, pin order, outline and logic of the signed-off block, which
 sign-off's ``frozen`` check compares with the signed-off database. It changes the following:
 
-- Each of the 5,882 xp33 cells is resized to its allowed twin (xp5 or xp67, same Vt). The
+- Of the 5,796 xp33 cells, 5,769 are resized to their allowed twin (xp5 or xp67, same Vt). The
   signed-off block has no SLVT flop, latch or clock gate to change.
-- 31 gates whose function the revised kit has in no allowed drive are each rebuilt from two
-  cells. Their logic is proved equal to the RTL.
-- 94 cells are added and 256 moved, and 9,333 nets are routed again.
-- Setup at the slow corner falls from +30.9 to +23.0 ps, and the clock insertion rises by
-  about 10 ps at every corner. Hold, drop and the pins stay as they were.
+- The other 27, whose function the revised kit has in no allowed drive, are each rebuilt from
+  two cells. Their logic is proved equal to the RTL (run release-8).
+- 47 cells are added and 229 moved, and 7,941 nets are routed again (the ECO's own count).
+- Setup at the slow corner falls from +49.6 to +38.2 ps, and the clock insertion rises by 6 to
+  14 ps, most at the slow corner. Hold falls from +12.4 to +10.1 ps at the fast corner, and the
+  pins and the drop stay as they were.
 
 The ECO's views replace the signed-off block's where the texture processor moves to the
 revised kit.
@@ -288,9 +295,9 @@ floorplan. It changes the following:
 - Its side of each port keeps the budget that it has at 900 MHz, because the wires to the
   neighbouring tiles keep their length. The tile has less time inside, as below (1,000 ps less
   33 ps of setup uncertainty less the budget).
-- It balances its clock to the tile's insertion delay at 1 GHz (run 1ghz-1): 294 to 324 ps slow,
-  214 to 240 ps typical and 168 to 194 ps fast, with 30 ps of skew at the slow corner.
-- It budgets 86.6 mW for the tile at the workload (77.7 mW at 900 MHz, run 1ghz-1).
+- It balances its clock to the tile's insertion delay at 1 GHz (run err-1): 285 to 326 ps slow,
+  209 to 240 ps typical and 166 to 192 ps fast, with 42 ps of skew at the slow corner.
+- It budgets 86.8 mW for the tile at the workload (77.6 mW at 900 MHz, run err-1).
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +324,10 @@ floorplan. It changes the following:
      - 4 ns
      - 5,967 ps
 
-Sign-off of run 1ghz-1 gives +21.5 ps of setup slack at the slow corner and +10.8 ps of hold
-slack, with the hold repair of ``tpf`` (10 ps on extracted wires), so the margin for flat timing
-at the texture processor is the same as for ``tpf``. SLVT cells are 5.2% of the standard cells,
-all of them logic.
+Sign-off of run err-1 gives +13.2 ps of setup slack at the slow corner and +7.9 ps of hold
+slack, with the hold repair of ``tpf`` (10 ps on extracted wires), so flat timing at the texture
+processor has about 8 ps of hold margin here, against 12 ps at ``tpf`` and 10 ps at its ECO. SLVT
+cells are 3.7% of the standard cells, all of them logic.
 
 Revision B
 ==========
@@ -341,18 +348,19 @@ streams from filling the staging buffer with blocks far ahead.
 The spares stand in 48 groups on an 8 x 6 grid over the core, each group with two inverters, a
 NAND2, a NOR2, an AOI22, an OAI22, an AO22, an XOR2, a BUFx2, a BUFx6f and a scan flop on
 ``core_clk``, and three more scan flops on ``apb_pclk`` beside the APB bridge; every
-standard-cell site is within 16.8 um of a complete group (run b0-1, picture in
-``runs/b0-spares.png``). The fix of ``tpf_b1`` used 54 of them in 20 groups, all in the west
-half of the grid: 4 flops (the two ``DIST_CAP`` bits and two Q4 flops) and 50 gates near the
-register block and the stream predictor. 477 are left (29 of the 48 NAND2, 41 NOR2, 40 AO22, all
-AOI22 but two, every OAI22, XOR2 and buffer, 82 inverters and 47 core flops); the 28 groups of
-the east half are untouched. Run b1-1's record lists what is left by group (``make spare-use``).
+standard-cell site is within 16.8 um of a complete group (run err-1, picture in
+``runs/b0-spares.png``). The fix of ``tpf_b1`` used 50 of them in 18 groups, all in the west
+half of the grid: 4 flops (the two ``DIST_CAP`` bits and two Q4 flops) and 46 gates near the
+register block and the stream predictor. 481 are left (31 of the 48 NAND2, 42 NOR2, 44 AO22,
+44 OAI22, all AOI22 but two, every XOR2 and buffer, 83 inverters, 44 core flops and the three
+APB flops); the 30 other groups, every group of the east half among them, are untouched (run
+err-1). ``make spare-use`` lists what is left by group.
 
 Revision C
 ==========
 
 ``tpf_c0`` is revision B1's function (``CTRL[3:2] DIST_CAP``, as ``tpf_b1``) with revision B's
-spare plan, on new base masks in a smaller outline, at 900 MHz on the revised kit (run c0-1).
+spare plan, on new base masks in a smaller outline, at 900 MHz on the revised kit (run err-1).
 It is not a drop-in for the earlier levels: the texture processor's floorplan needs a smaller
 hole and new pin coordinates, and nothing else.
 
@@ -394,8 +402,8 @@ edge on the north edge, ``dmd_rsp_`` at 2.0 to 88.6 um from the south die edge o
 processor that routes to tpf's pins in their order along each edge keeps its channel order and
 shortens the wires.
 
-The clock tree of ``tpf_c0`` reaches its registers at nearly the same times as ``tpf_b0``'s
-(own clock report, run c0-1):
+The clock tree of ``tpf_c0`` reaches its registers 13 to 22 ps earlier than ``tpf_b0``'s
+(own clock report, run err-1):
 
 .. list-table::
    :header-rows: 1
@@ -407,28 +415,28 @@ The clock tree of ``tpf_c0`` reaches its registers at nearly the same times as `
      - Fast
      - Skew, slow
    * - ``core_clk``
-     - 281 to 316 ps
-     - 207 to 234 ps
-     - 164 to 189 ps
-     - 35 ps
+     - 273 to 314 ps
+     - 200 to 229 ps
+     - 159 to 184 ps
+     - 41 ps
    * - ``apb_pclk``
-     - 86 to 89 ps
-     - 60 to 63 ps
-     - 46 to 49 ps
+     - 81 to 84 ps
+     - 56 to 60 ps
+     - 43 to 47 ps
      - 3 ps
 
 The spares stand in 48 groups on an 8 x 6 grid over the new core (pitch 20.25 x 21.6 um), each
 group as in revision B with a second NAND2, and three scan flops on ``apb_pclk`` beside the APB
 bridge: 628 cells, every standard-cell site within 15.6 um of a complete group (own spare report,
-run c0-1). The static drop is 0.85% with the same grid pitches in the smaller outline, and the
-power at the workload is 78.3 mW, as for ``tpf_b0`` (sign-off, run c0-1).
+run err-1). The static drop with the same grid pitches in the smaller outline is 0.85% (run release-8),
+and the power at the workload is 78.1 mW, against 78.5 mW for ``tpf_b0`` (sign-off, run err-1).
 
 Revision D
 ==========
 
 ``tpf_d0`` is revision B1's function (``CTRL[3:2] DIST_CAP``, as ``tpf_b1``) with revision B's
 spare plan and a staging buffer of 512 lines (32 KB, four-way, 128 sets), on new base masks, at
-900 MHz on the revised kit (run d0-1). The ports, their protocols, the 32 queue slots, the six
+900 MHz on the revised kit (run err-1). The ports, their protocols, the 32 queue slots, the six
 fill credits and the 5-cycle hit are as in tpf; ``l2_fill_id`` stays 5 bits. It is not a
 drop-in: the die is larger and the pins have new coordinates.
 
@@ -479,7 +487,7 @@ pin's shape. The banks stand as a 2 x 2 stack at the east side, so the texture p
 floorplan sees macros behind the east strip of the block, and its own wires over the block
 stay on M8 and above as before.
 
-The clock tree of ``tpf_d0`` (own clock report, run d0-1):
+The clock tree of ``tpf_d0`` (own clock report, run err-1):
 
 .. list-table::
    :header-rows: 1
@@ -491,29 +499,29 @@ The clock tree of ``tpf_d0`` (own clock report, run d0-1):
      - Fast
      - Skew, slow
    * - ``core_clk``
-     - 293 to 334 ps
-     - 221 to 255 ps
-     - 183 to 212 ps
-     - 41 ps
+     - 267 to 312 ps
+     - 199 to 237 ps
+     - 165 to 196 ps
+     - 46 ps
    * - ``apb_pclk``
-     - 88 to 90 ps
-     - 63 to 65 ps
-     - 50 to 52 ps
-     - 2 ps
+     - 90 to 93 ps
+     - 64 to 68 ps
+     - 50 to 54 ps
+     - 4 ps
 
-The ``core_clk`` tree is about 18 ps later than ``tpf_c0``'s at the slow corner: a texture
-processor that balances its tree to this block allows for that, or takes the figures of the
-Liberty views. The spares stand in 88 groups on an 11 x 8 grid over the core (pitch 19.7 x
+At the slow corner the ``core_clk`` tree ends 1 ps before ``tpf_c0``'s and starts 6 ps
+earlier: a texture processor that balances its tree to this block takes these figures or those
+of the Liberty views. The spares stand in 88 groups on an 11 x 8 grid over the core (pitch 19.7 x
 21.7 um), each as in ``tpf_c0``, with three scan flops on ``apb_pclk`` beside the APB bridge:
 1,148 cells, every standard-cell site within 15.5 um of a complete group (own spare report,
-run d0-1). No register or clock gate stands farther than 330 um (Manhattan) from the clock
+run err-1). No register or clock gate stands farther than 330 um (Manhattan) from the clock
 pin; the north-east corner of the core has no rows.
 
 Revision E
 ==========
 
 ``tpf_e0`` is a drop-in for ``tpf_c0``: revision B1's function cycle for cycle at every port,
-with more registers clock gated, on new base masks at 900 MHz on the revised kit (run e0-1). The
+with more registers clock gated, on new base masks at 900 MHz on the revised kit (run err-1). The
 texture processor's floorplan, wiring and constraints for ``tpf_c0`` serve it unchanged.
 
 .. list-table::
@@ -534,19 +542,19 @@ texture processor's floorplan, wiring and constraints for ``tpf_c0`` serve it un
      - revision B1's
      - the same
    * - Standard-cell power at the workload (typical corner)
-     - 15.53 mW (run c0-1)
-     - 12.10 mW (run e0-1), 22% less
+     - 15.38 mW (run err-1)
+     - 12.18 mW (run err-1), 21% less
    * - Macro power and total at the workload
-     - 62.73 mW, 78.26 mW
-     - 62.72 mW, 74.82 mW
+     - 62.71 mW, 78.09 mW
+     - 62.72 mW, 74.90 mW
    * - ``core_clk`` insertion, slow, typical and fast
-     - 315.7, 233.7 and 188.6 ps
-     - 327.3, 239.0 and 189.4 ps
+     - 313.7, 229.4 and 183.9 ps
+     - 326.8, 239.6 and 190.4 ps
    * - Spares
      - 628 cells in 48 groups, reach 15.6 um
      - the same plan, 628 cells in 48 groups, reach 15.6 um
 
-The ``core_clk`` tree is about 12 ps later than ``tpf_c0``'s at the slow corner, because 47 more
+The ``core_clk`` tree is about 13 ps later than ``tpf_c0``'s at the slow corner, because 47 more
 gates stand in it: a texture processor that balances its tree to this block allows for that, or
 takes the figures of the Liberty views. Every new gate is opened by ``scan_en``, so shift mode
 clocks every flop as before.

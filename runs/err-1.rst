@@ -79,7 +79,7 @@ Level         Flow setup  Flow hold  Setup  Hold   Cells   Routed util.  Power m
 ``tpf_b0``    +9.7        +10.9      +29.8  +9.4   54,699  60.1%         78.5      15.72
 ``tpf_b1``    +9.7        +10.9      +29.7  +9.4   54,699  60.1%         78.5      15.72
 ``tpf_c0``    +24.1       +11.7      +38.1  +7.8   54,436  70.8%         78.1      15.38
-``tpf_d0``    +23.3       +12.7      +29.6  +12.3  60,705  57.8%         126.4     18.14
+``tpf_d0``    +23.3       +12.7      +29.7  +12.3  60,705  57.8%         126.4     18.14
 ``tpf_e0``    +48.4       +11.3      +59.0  +11.3  54,908  70.9%         74.9      12.18
 ============  ==========  =========  =====  =====  ======  ============  ========  ============
 
@@ -97,7 +97,8 @@ Not checked here
 ----------------
 
 * The groups not listed above (function, equivalence, crossings, frozen, decks, IR drop, clocks, electrical,
-  goals, faults) were not run in this working checkout; run release-8 runs them all.
+  goals, faults) were not run in this working checkout. Run release-8 ran every check on the same netlists and
+  DEFs (equal hashes), and every level passed.
 * ``make eco-views`` passes ``-o`` for the ECO database to its sub-make, so a changed ECO database does not remake
   the views in a build folder that already holds them. Here the ECO's LEF was removed by hand to rebuild them; a
   clean build is not affected.
